@@ -1,0 +1,525 @@
+Oberalp-MAC transmit group: specification
+==========================================
+
+``oberalp_tx`` takes the egress traffic of one six-lane port group and sends it as RS(544,514) coded
+symbols on six 53.125 Gb/s lanes. The lanes are paired (0 and 1, 2 and 3, 4 and 5), and each pair runs
+either two 50GbE ports or one 100GbE port. A port is numbered after its first lane, so a 100GbE port on
+lanes 2 and 3 is port 2, and port 3 is then unused. One encoder serves every port, one slot per core
+cycle, and each port's encoder and transcoder state is parked in context SRAM between its slots.
+
+The block is one flat level in ASAP7 at 1.125 GHz. What is seen at its ports and registers is given in
+the interface document; this document gives the function, the pipeline and the sizes behind it.
+
+Rates
+-----
+
+A lane carries 53.125 Gb/s. At the core clock of 1.125 GHz that is 47.22 bits per cycle, or exactly 425
+words of 64 bits in every 576 cycles. The encoder takes 32 symbols of 10 bits per slot and one slot per
+cycle, so it can deliver 360 Gb/s against the 318.75 Gb/s that six lanes need (88.5% of the slots).
+
+One codeword is 544 symbols, 17 slots of 32. Its 514 data symbols are 5140 bits, exactly twenty 257-bit
+transcoded blocks, eighty 66-bit blocks or 640 bytes of the media-independent stream. A 50GbE port
+needs a slot every 6.78 cycles on average and a 100GbE port one every 3.39 cycles.
+
+.. list-table:: Rates per port
+   :header-rows: 1
+
+   * - Port
+     - Lanes
+     - 66-bit blocks per second
+     - Codewords per second
+     - Cycles per slot
+   * - 50GbE
+     - 1
+     - 781.25 M
+     - 9.766 M
+     - 6.78
+   * - 100GbE
+     - 2
+     - 1562.5 M
+     - 19.53 M
+     - 3.39
+
+Symbols per slot is the one sizing parameter (``SYMBOLS``, 32 or 34). At 34 a codeword is 16 slots,
+the last carrying four data symbols, and the block counts and residues below are derived again by the
+same rules. The value chosen at the first synthesis and the reason are recorded in the plan document.
+
+Transmit path of one port
+-------------------------
+
+Each port's stream passes the steps below in order. They follow the RS-FEC transmit path of IEEE 802.3
+(clause 91 for the transcoder, scrambler placement and encoder), simplified where noted.
+
+Frame to 66-bit blocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame arrives from the egress bus without preamble or FCS, 60 to 1518 bytes long. The block appends
+the FCS (CRC-32 of IEEE 802.3 clause 3, sent least significant byte first) and codes the frame as
+64b/66b blocks:
+
+- a start block: sync header ``10``, block type 0x78, then the preamble bytes 0x55 (six) and 0xD5;
+- data blocks: sync header ``01`` and eight bytes of frame or FCS;
+- a terminate block T\ :sub:`k`: block type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF for k = 0
+  to 7 data bytes, then the k last bytes, the rest zero;
+- then the gap: one idle block (block type 0x1E, the rest zero) when the terminate block has four or
+  more idle positions (k at most 3), two idle blocks otherwise. The gap is therefore at least 12 idle
+  characters, and it is exactly this long whenever the next frame is waiting.
+
+Between frames, and whenever nothing is waiting, the port sends idle blocks. A frame marked with
+``egress_error``, and a frame cut by a disable or by running dry, ends with an error block (block type
+0x1E, eight 7-bit error codes 0x1E) in place of its terminate block. Payload bit i of a block is bit
+(i mod 8) of byte (i div 8), byte 0 first; the block type is byte 0.
+
+Transcoding
+~~~~~~~~~~~
+
+Four consecutive 66-bit blocks form one 257-bit transcoded block. If all four are data blocks, bit 0 is 1
+and bits 1 to 256 are the four payloads in order. Otherwise bit 0 is 0, bit 1+j is 1 when block j is a
+data block, and then the four payloads follow in order, with the low four bits of the first control
+block's type removed (the high nibble identifies the type).
+
+Scrambler
+~~~~~~~~~
+
+Each transcoded block of frame data is scrambled with the self-synchronizing scrambler x^58 + x^39 + 1 of
+IEEE 802.3 clause 49, all 257 bits in order, as clause 91 places it after the transcoder. Output bit
+y(n) = x(n) xor y(n-39) xor y(n-58). Each port has its own 58 bits of state, which reset to all ones and
+run on across codewords. Marker blocks are neither scrambled nor advance the state.
+
+Known-answer case: from the reset state, 128 zero input bits give the output words 0x03FFFF8000000000
+and 0xFFEFFFFFFFFFC000 (bit 0 first in each word).
+
+Alignment markers
+~~~~~~~~~~~~~~~~~
+
+A marker group takes the place of the first transcoded blocks of a marker codeword: one block (257 bits,
+four markers and one pad bit) for a 50GbE port, five blocks (1285 bits, twenty markers and five pad bits)
+for a 100GbE port. Marker j is the 64-bit word M0, M1, M2, 0x00, not M0, not M1, not M2, 0xFF (byte 0
+first), with M0 to M2 from the table below. Pad bits are zero. The group is the same on every port of
+the same speed.
+
+.. list-table:: Marker codes
+   :header-rows: 1
+
+   * - Marker
+     - M0 M1 M2
+     - Marker
+     - M0 M1 M2
+   * - 0
+     - C1 68 21
+     - 10
+     - FD 6C 99
+   * - 1
+     - 9D 71 8E
+     - 11
+     - B9 91 55
+   * - 2
+     - 59 4B E8
+     - 12
+     - 5C B9 B2
+   * - 3
+     - 4D 95 7B
+     - 13
+     - 1A F8 BD
+   * - 4
+     - F5 07 09
+     - 14
+     - 83 C7 CA
+   * - 5
+     - DD 14 C2
+     - 15
+     - 35 36 CD
+   * - 6
+     - 9A 4A 26
+     - 16
+     - C4 31 4C
+   * - 7
+     - 7B 45 66
+     - 17
+     - AD D6 B7
+   * - 8
+     - A0 24 76
+     - 18
+     - 5F 66 2A
+   * - 9
+     - 68 C9 FB
+     - 19
+     - C0 F0 E5
+
+Each port counts its codewords. Codeword 0 after the port starts is a marker codeword, and then every
+codeword whose count is a multiple of the marker spacing (register ``MARKER_SPACING``, 4096 codewords
+after reset, down to one for test). The marker flag of a codeword is known a codeword ahead.
+
+Codeword and encoding
+~~~~~~~~~~~~~~~~~~~~~
+
+The 5140 data bits of a codeword are the next twenty transcoded blocks (marker or scrambled frame data).
+Data bit b goes to bit (b mod 10) of message symbol floor(b/10); symbol 0 is sent first and is the
+highest power of the message polynomial. The encoder is RS(544,514) over GF(2^10) with primitive
+polynomial x^10 + x^3 + 1 and generator g(x) = (x - 1)(x - a)...(x - a^29), a = 2. The parity is the
+remainder of m(x) x^30 mod g(x), sent highest power first as symbols 514 to 543.
+
+The recursive parallel form of the reference on RS encoding for 400 Gb/s Ethernet PCS (section 1) is used:
+each slot folds its 32 symbols into the 300-bit remainder, R' = (R x^32 + D(x) x^30) mod g(x), which is the
+linear map of (R x^2 + D(x)) to its remainder. The last slot folds two symbols and sends them, then the
+thirty parity symbols. The known-answer case of that reference (section 3.1) holds: the message 514,
+513, ..., 1 gives the parity symbols 15, 807, ..., 661, 827.
+
+Lanes
+~~~~~
+
+A 50GbE port sends its codeword symbols in order on its lane. A 100GbE port sends symbol j of each
+codeword on lane 2k + (j mod 2), so each lane of the pair carries 272 symbols, 2720 bits, a codeword.
+Each lane's symbols, least significant bit first, form its bit stream, and lane word bit 0 is the first
+bit sent. The first word that a lane sends after its port starts begins codeword 0.
+
+Slots and blocks
+----------------
+
+Slot s of a codeword carries symbols 32s to 32s+31. Because a codeword holds a whole number of
+transcoded blocks, the transcoder's residue at the start of each slot depends on the slot index alone:
+
+.. list-table:: Residue and new blocks per slot (32 symbols)
+   :header-rows: 1
+
+   * - Slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - Residue (bits)
+     - 0
+     - 194
+     - 131
+     - 68
+     - 5
+     - 199
+     - 136
+     - 73
+     - 10
+     - 204
+     - 141
+     - 78
+     - 15
+     - 209
+     - 146
+     - 83
+     - 20
+   * - New transcoded blocks
+     - 2
+     - 1
+     - 1
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0
+
+A slot takes the new transcoded blocks in order, so slot s takes eight 66-bit blocks where it takes two
+transcoded blocks and four where it takes one. In a marker codeword the marker blocks come first, and
+the frame stage makes four blocks fewer for each of them: a 50GbE port's slot 0 takes four, and a 100GbE
+port's slots 0 to 3 take none and slot 4 takes eight.
+
+Slot pipeline
+-------------
+
+The slot calendar grants one slot per cycle at most. The steps are counted from the grant at G:
+
+.. list-table:: Slot pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - G
+     - Grant registered; the frame schedule for the slot is decided and the ring read issued
+   * - G+1
+     - Ring blocks registered, or the accepted beat taken straight from ingress
+   * - G+2
+     - Frame stage makes the slot's 0, 4 or 8 blocks; residue-bank read issued
+   * - G+3
+     - Transcoder forms and scrambles the new blocks, or takes the marker blocks; parity-bank read issued
+   * - G+4
+     - Gearbox: residue and new blocks give the slot's 320 data bits and the next residue
+   * - G+5
+     - Encoder loop: state select and fold; data symbols registered
+   * - G+6
+     - Distributor writes the lane FIFOs
+   * - G+7 on
+     - Lane words leave at their pacer ticks
+
+Compared with the plan, the scrambler takes a stage of its own, because clause 91 scrambles after
+transcoding and a 514-bit self-synchronizing scrambler does not fit in the frame stage's cycle. The
+context table moves by one cycle with it, and the distances are unchanged.
+
+Contexts
+~~~~~~~~
+
+Each field's read, update and write-back cycles decide which distance between two slots of one port is
+served by the loop's own feedback, by the bypass from the write-back pipeline and by the context read.
+The distance d is counted in cycles.
+
+.. list-table:: Context fields
+   :header-rows: 1
+
+   * - Field
+     - Kept in
+     - Read
+     - Updated
+     - Written
+     - Feedback
+     - Bypass
+     - Context
+   * - Parity state, 300 bits
+     - Parity bank
+     - G+3
+     - G+5
+     - G+6
+     - 1
+     - 2, 3
+     - 4 and more
+   * - Residue, up to 209 bits
+     - Residue bank
+     - G+2
+     - G+4
+     - G+5
+     - 1
+     - 2, 3
+     - 4 and more
+   * - Frame schedule, holdover, scrambler state
+     - Flops per port
+     - At use
+     - At use
+     - At use
+     - 1
+     - None
+     - None
+   * - Slot index, codeword count, marker flag
+     - Calendar flops per port
+     - G
+     - G
+     - G
+     - 1
+     - None
+     - None
+
+A read issued at cycle X presents its address in X and registers the SRAM's output at the end of X+1. A
+read and a write of one entry on the same edge return the old word, which is why distance 3 takes the
+bypass. Zero is the source at codeword start. A port that starts, after reset or after the whole group
+was idle, starts at slot 0, so contexts need no valid bits. The marker count is kept in the calendar's
+flops, not in the residue bank as the plan had it, because the calendar needs the marker flag at the
+grant to tell the frame stage how many blocks to make.
+
+The parity loop
+~~~~~~~~~~~~~~~
+
+Each slot, the 300-bit state is chosen from four sources and then folds in 32 symbols, in one cycle:
+its own feedback (the previous cycle served the same port), the bypass (distance 2 or 3), the
+registered context read, or zero at codeword start. The select lines are decoded a cycle ahead and
+registered one-hot, with zero as the case of no line high, so the loop's data path is a 3-input AND-OR,
+the fold and the register. The bypass register is loaded a cycle ahead from the loop register or from
+its delayed copy, whichever the distance calls for. The state register is duplicated four times, and
+each copy with its own select lines feeds a quarter of the fold's outputs.
+
+Ingress and the staging buffer
+------------------------------
+
+Ingress accepts at most one beat per cycle. A beat of a frame for an enabled port is written into the
+port's ring in the cycle after it is accepted. Each lane pair owns 42 rows of the five 64-bit banks,
+that is 210 blocks of eight bytes, used as two rings of 105 blocks for two 50GbE ports or one ring of
+210 blocks for a 100GbE port. Block b of a ring lies in bank (b mod 5), so five consecutive blocks lie
+in five banks and one read returns five blocks.
+
+A frame starts at a fresh block, and every beat but the last holds exactly five blocks. The ring holds
+frame bytes only. The FCS is computed over the frame by a CRC-32 that folds a whole beat per cycle,
+finished over the two cycles after the last beat, and kept with the frame's length and error flag in a
+frame queue beside the banks (twelve frames for a 50GbE port, twenty-four for a 100GbE port). Keeping the
+FCS out of the ring lets it take the extra cycles without a second write cycle, so ``egress_ready``
+never falls during traffic, and a beat never needs more than five blocks of ring.
+
+Credits count beats. Each credit reserves five blocks, so a 50GbE port has 21 credits and a 100GbE port
+42. The block returns a credit whenever a port's free ring space covers one more outstanding credit,
+at most one credit per cycle for the whole group, ports taken in turn.
+
+Frame stage
+-----------
+
+The frame schedule of each port is decided at the grant: how many idle blocks, whether a start block,
+how many data blocks, and whether a terminate or error block, for the number of blocks that the slot
+takes. Only counts are decided there, so the ring read for the slot fetches exactly the blocks needed,
+and the frame stage assembles the contents two cycles later from the holdover (up to seven blocks read
+earlier and not yet sent) and the new ring blocks.
+
+Within a frame the sender keeps ahead of the line. Beat k of a frame (the first is beat 0) must be
+accepted no later than 7k cycles after the first for a 50GbE port, and 7k/2 cycles (rounded down) for a
+100GbE port, slightly faster than the 7.2 and 3.6 cycles that five blocks take on the line. A frame
+starts on its first beat. The start block is placed at the first position in its slot after which no
+later slot can run short, given five ring blocks a read and beats that arrive no later than that
+rule allows. A frame that still runs short of data, because the sender broke the rule, is ended with
+an error block in place of the missing block, and the rest of its beats are discarded as they arrive.
+
+The last data of a frame is the last ring block, with the FCS bytes appended from the frame queue:
+the frame's final bytes fill a data block if there are eight or more, and the rest go into the
+terminate block.
+
+Slot calendar
+-------------
+
+Each lane has a pacer that ticks 425 times in every 576 cycles. Lane n's pacer starts at 96n after
+reset (tick when the phase plus 425 reaches 576, then the phase wraps), so the six lanes' ticks are
+staggered by 96 cycles and no two lanes run dry in the same cycle. The pacers run from reset whether or
+not their lanes send. The odd lane of a 100GbE pair ticks with the even lane's pacer.
+
+A lane sends one word at each tick once its port has started. A port starts at the first tick whose
+word count since reset is a multiple of five after its first slot's data is in its lane FIFO, so that
+every slot of a 50GbE lane (five words) and every second slot of a 100GbE lane (two and a half words a
+slot) begins at a word count that is a multiple of five, however the ports were enabled.
+
+The calendar tracks for each running port how many words its lanes hold or have in flight, and each
+cycle grants the port that will run out first among those within their grant window. The window is
+set so that a slot arrives about one word before the lane needs it. A lane that ever finds its FIFO
+short at a tick sets a sticky underrun flag; this is never expected.
+
+Enables, disables and the port map
+----------------------------------
+
+Enabling a port returns its credits once, and the port starts a fresh codeword at slot 0 if the whole
+group was idle, or resumes its stored codeword at its next slot otherwise. Disabling a port stops its
+grants, empties its ring and frame queue, clears its holdover and CRC remainder, and drops its beats
+from then on (they are counted). Slots already granted drain to the lanes, which then stop with
+``lane_valid`` low. A frame that the disable cut is ended with an error block before the port's next
+frame, when the port is enabled again. Credits already owed are not returned after the disable, and the
+status register shows when the port has no credit return pending.
+
+The base revision clears a port's context only when the whole group is idle (every port disabled and
+every lane stopped). Then every slot index and codeword count returns to zero and every scrambler to its
+reset state. The port map of a lane pair changes only while the group is idle; a write to it at any
+other time is ignored and flagged.
+
+Resets and clocks
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.8888 ns (1.125 GHz)
+     - Everything but the register-port handshake
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - Register-port handshake, asynchronous to ``clk``
+
+Both resets are asserted asynchronously and released through a synchronizer in their own domain. Core
+logic takes a synchronous reset from the synchronized ``rst_n``, so every flop but the synchronizers
+has a scan twin.
+
+- ``rst_n`` alone returns the core and the registers to their defaults (every port disabled), empties the
+  rings and zeroes every context. ``egress_ready``, ``egress_credit_valid`` and ``lane_valid`` stay low
+  while the core is in reset, and a register request is not acknowledged until the core is out of
+  reset.
+- ``reg_rst_n`` alone returns the handshake logic to idle. Traffic and registers are untouched. A request
+  still open is abandoned; its write may or may not have taken effect.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. There
+are sixteen scan chains, stitched by location after the first global placement. Clock gates carry a
+test enable tied to ``scan_en``.
+
+Latency
+-------
+
+Latency is counted from the edge that accepts a frame's first beat to the edge that presents the lane
+word holding the first bit of its start block, on a port whose ring is empty. We read "without
+contention" as the frame being in time for its port's next slot that can take a new block, that is a
+slot not taken by another frame, a marker group or the codeword's parity. The testbench offers the frame
+at each cycle of one slot period, takes the least latency, and reports the largest such value over
+frames at every slot index of the codeword (``first_symbol_cycles``, held to 14). It also reports the
+largest latency over all offer cycles (``first_symbol_worst_cycles``), which includes frames that just
+miss a slot, wait through slot 16 or meet a marker group. That figure is bounded by one slot period,
+the wait through the slot without new blocks and, in a marker codeword, the marker group's slots.
+
+.. list-table:: Latency budget at the worst slot index (slot 13, residue 209 bits)
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Beat accepted to grant, taken straight from ingress
+     - 1
+   * - Grant to lane FIFO write
+     - 6
+   * - FIFO margin, about one word
+     - 1.4
+   * - Residue ahead of the start block, 209 bits, 3.3 words
+     - 4.4
+   * - Total
+     - 12.8
+
+Floorplan
+---------
+
+Data flows from west to east. The standard-cell area is estimated at 9,300 um2 and the macros take
+2,835 um2, so 48% utilization of cells and macros gives a core of about 25,300 um2, some 195 by 130 um at
+a width of 1.5 times the height. The outline is fixed from the first synthesis, with scan flops.
+
+From west to east: the ingress behind the egress pins, the staging banks with their pins facing the
+frame stage, the frame stage and transcoder, the residue bank, the encoder with the parity bank beside
+its state register, and the distributor and lane registers at the east pins. A column of seven 32x46
+macros is 117.6 um high, so each context bank stands as two columns of four and three, and the staging
+banks as columns of three and two. The register port, the calendar's control and the clock entry sit
+along the south edge. Macros keep R0 or MY so that their M4 pins stay on track. The encoder region is
+held below the average density.
+
+The grid runs M1 and M2 rails, M5 straps over the macros to reach their M4 supply pins, M6 and M7
+straps, and top straps on M8 that carry the block's supply pins. Static drop must stay within 3% on each
+rail with 1.5 mW in each 32x46 macro and 3 mW in each 128x64 macro. Signals use M1 to M7.
+
+Sizes and margins
+-----------------
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Basis
+   * - Slot rate needed
+     - 88.5%
+     - 318.75 / 360 Gb/s
+   * - Ring per 50GbE port
+     - 105 blocks, 21 credits
+     - 42 rows of five banks per pair, five blocks a credit
+   * - Frame queue
+     - 12 or 24 frames
+     - 21 or 42 credits, two beats a frame at least, one frame partly sent
+   * - Egress bus load, worst
+     - 89%
+     - Six 50GbE ports of 81-byte frames, three beats per 14 blocks
+   * - Residue, largest
+     - 209 bits
+     - Slot 13
+   * - Parity loop at SS
+     - about 770 ps of 862
+     - Clock to Q, select, eight or nine XOR2 levels, setup, 5% derate

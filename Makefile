@@ -1,0 +1,34 @@
+# oberalp_tx: testbench, synthesis, layout through placement, equivalence and sign-off
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include tools/bench.mk
+
+.PHONY: help unit trace-compare signoff signoff-early ci
+
+help:
+	@echo "make bench            every testbench run on the RTL"
+	@echo "make unit             the units' own benches"
+	@echo "make trace-compare    lane traces of the sustained workload against the first verified release"
+	@echo "make synth | floorplan | place | equivalence | check-floorplan"
+	@echo "make signoff-early    early sign-off on the placed design"
+	@echo "make signoff          the whole sign-off run"
+
+unit:
+	tests/unit/run_rs_encoder.sh
+	tests/unit/run_front.sh
+	tests/unit/run_back.sh
+	tests/unit/run_ref_selftest.sh
+
+trace-compare:
+	tests/trace/trace_compare.sh
+
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/oberalp_tx.toml --early $(PLACED_DEF)
+
+signoff: $(PLACED_DEF)
+	signoff run signoff/oberalp_tx.toml
+
+ci:
+	.ci/run

@@ -1,0 +1,63 @@
+# Layout flow of oberalp_tx in ASAP7 (OpenROAD-flow-scripts)
+
+export DESIGN_NAME     = oberalp_tx
+export DESIGN_NICKNAME = oberalp_tx
+export PLATFORM        = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+
+# Netlist and constraints
+# The netlist comes from the project's own synthesis step; the flow's synthesis is skipped.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/oberalp_tx.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Libraries
+# Flops, clock buffers, taps and fill are RVT, the first flavour named; logic is LVT, and SLVT is
+# left to timing repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+REGISTER_FILES      = fakeregfile_128x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach m,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The register files have typical views only, so both corners read the same view under a 10% derate.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Every flop keeps a scan twin, so DFFHQx4 and the falling-edge flops stay out; flops stay RVT, and
+# so does no logic but buffers and inverters, which the clock tree takes. The platform sets this
+# list with a plain assignment after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
+  SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL \
+  A*_ASAP7_75t_R O*_ASAP7_75t_R N*_ASAP7_75t_R X*_ASAP7_75t_R FA*_ASAP7_75t_R MAJ*_ASAP7_75t_R
+
+# Floorplan
+# The stock step sizes the core before the flops take their scan twins; floorplan.tcl sets the
+# outline again from the swapped netlist, at 48% of cells and macros and 1.5 times as wide as high.
+export CORE_UTILIZATION   = 48
+export CORE_ASPECT_RATIO  = 0.667
+export CORE_MARGIN        = 2
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/place.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 1.5
+export MACRO_ROWS_HALO_Y  = 1.5
+export PDN_TCL            = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,113 @@
+# Synthesis and the layout flow through placement. A stage runs again when the content of its
+# inputs changes: each stage depends on a stamp that holds its inputs' hashes and is rewritten only
+# when they differ.
+
+OBERALP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(OBERALP_ROOT)/tools/tools.mk
+
+FLOW_CONFIG  := $(OBERALP_ROOT)/flow/config.mk
+FLOW_BUILD   := $(OBERALP_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/oberalp_tx/base
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_SDC     ?= $(OBERALP_ROOT)/constraints/func.sdc
+RTL_SOURCES  ?= $(wildcard $(OBERALP_ROOT)/rtl/*_pkg.sv) \
+                $(filter-out %_pkg.sv,$(wildcard $(OBERALP_ROOT)/rtl/*.sv))
+
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/oberalp_tx.v
+FLOORPLAN_DB  := $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_DEF    := $(FLOW_BUILD)/place/placed.def
+PLACED_NETLIST := $(FLOW_BUILD)/place/placed.v
+
+# $(call stamp,STAMP,FILES,WORDS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+.PHONY: synth synth-units floorplan place equivalence check-flow check-floorplan test-check-floorplan FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACED_DEF)
+equivalence: $(FLOW_BUILD)/equivalence/passed
+
+# Synthesis
+$(FLOW_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(RTL_SOURCES) $(FLOW_SDC) $(SYNTHESIS_SCRIPTS),$(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth
+	rm -rf $(FLOW_BUILD)/synth
+	mkdir -p $(FLOW_BUILD)/synth
+	printf '%s\n' $(RTL_SOURCES) > $(FLOW_BUILD)/synth/sources.txt
+	$(call SYNTHESIZE,oberalp_tx,$(FLOW_BUILD)/synth/sources.txt,$(FLOW_SDC),$(FLOW_BUILD)/synth)
+	grep -E '^(cells|registers|area|worst slack)' $(FLOW_BUILD)/synth/results.txt
+
+# Cell count by unit, from a build that keeps the units apart
+synth-units: $(SYNTH_NETLIST)
+	rm -rf $(FLOW_BUILD)/units
+	mkdir -p $(FLOW_BUILD)/units
+	$(call SYNTHESIZE,oberalp_tx,$(FLOW_BUILD)/synth/sources.txt,$(FLOW_SDC),$(FLOW_BUILD)/units,units)
+	awk '/^=== /{unit=$$2} /^ +[0-9]+ +[0-9.]+ cells$$/{print unit, $$1, $$2}' $(FLOW_BUILD)/units/cells_by_unit.txt \
+	  | sort -k2 -n -r > $(FLOW_BUILD)/units/cells.txt
+	cat $(FLOW_BUILD)/units/cells.txt
+
+# Floorplan: outline, scan swap, register files, pins, taps and power grid
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_CONFIG) $(FLOW_SDC) \
+  $(addprefix $(OBERALP_ROOT)/flow/,floorplan.tcl scan.tcl pdn.tcl place.tcl)
+
+$(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS))
+
+$(FLOORPLAN_DB): $(FLOW_STAMPS)/floorplan
+	rm -rf $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call FLOW,do-1_synth do-floorplan)
+
+# Placement: first global placement, spares and scan chains, pins, global placement, repair and
+# legalisation
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(OBERALP_ROOT)/flow/,place.tcl scan.tcl spares.tcl)
+
+$(FLOW_STAMPS)/place: FORCE | $(FLOORPLAN_DB)
+	$(call stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))
+
+$(PLACED_DEF): $(FLOW_STAMPS)/place
+	$(call FLOW,do-place)
+	$(call FLOW,3_place.odb.def 3_place.odb.v)
+	mkdir -p $(dir $@)
+	cp $(FLOW_RESULTS)/3_place.odb.v $(PLACED_NETLIST)
+	cp $(FLOW_RESULTS)/3_place.odb.def $@
+
+# Equivalence of the placed netlist with the RTL
+$(FLOW_STAMPS)/equivalence: $(PLACED_DEF) FORCE
+	$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_SOURCES) $(EQUIVALENCE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/equivalence/passed: $(FLOW_STAMPS)/equivalence
+	rm -f $@
+	$(call EQUIVALENCE,$(FLOW_BUILD)/synth/sources.txt,$(SYNTH_NETLIST),$(FLOW_BUILD)/synth/stages,$(PLACED_NETLIST),$(FLOW_BUILD)/equivalence/run)
+	touch $@
+
+# Checks of the placed design: the flow's constraints, macros and supplies, then the floorplan and
+# scan targets
+CHECK_SDC_FILES ?= $(OBERALP_ROOT)/constraints/func.sdc $(OBERALP_ROOT)/constraints/shift.sdc
+
+check-flow: $(PLACED_DEF)
+	CHECK_SDC_FILES="$(CHECK_SDC_FILES)" \
+	  $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow)
+
+check-floorplan: $(PLACED_DEF)
+	$(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan)
+
+# The floorplan check must fail on the planted faults of tests/cases, with each expected line.
+FAULT_CASE := $(OBERALP_ROOT)/tests/cases/floorplan_faults
+
+test-check-floorplan: $(PLACED_DEF)
+	if $(call FLOW,run RUN_SCRIPT=$(FAULT_CASE).tcl RUN_LOG_NAME_STEM=floorplan_faults) \
+	  > $(FLOW_BUILD)/floorplan_faults.log 2>&1; then \
+	  echo "check_floorplan passed a design with planted faults"; exit 1; fi
+	while read -r line; do \
+	  grep -Eq "$$line" $(FLOW_BUILD)/floorplan_faults.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(FAULT_CASE).expected
+	@echo "check_floorplan failed on every planted fault"

@@ -1,0 +1,58 @@
+# Synthesis of the block at the slow corner: gatesyn tools/synth.tcl TOP SOURCES SDC OUT [units]
+# With the word units, the units stay apart and only the cell count by unit is written.
+lassign $argv top source_list sdc out units
+file mkdir $out
+set_thread_count 8
+
+# Libraries
+# Logic comes from LVT, flops and clock gates from RVT. The register files come last, since the first
+# library sets the units (ps, fF).
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+foreach group {AO INVBUF OA SIMPLE} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_32x46.lib
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_32x46.lef
+
+# Cells
+# Fractional drives crowd the pins. Full adders stay out: taken as three-input XOR in the parity
+# fold, they made the loop's placed path about 100 ps longer than XOR2 trees did. Every flop must
+# have a scan twin (SDFH), so DFFHQx4 and the falling-edge flops stay out; scan flops and clock gates
+# come only from the layout's scan swap and the RTL's own wrappers, and latches only from the scan
+# stitch. RVT buffers and inverters are read for the port drivers alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
+
+# Sources
+set sources [split [string trim [read [open $source_list]]]]
+read_rtl -top $top {*}$sources
+
+# Registers and macros
+# Equal registers stay, so the encoder's four copies of its state register keep their own loads.
+# Every register file that the RTL places stays, also one whose outputs nothing reads.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+set_clock_gating -off
+
+# Units stay apart for the count by unit alone; logic is optimised across them. The netlist
+# for layout is flat, so that the constraints name the same cells in synthesis and layout.
+if {$units eq "units"} {
+  set_keep_hierarchy -all -across
+}
+
+read_sdc -read_dir /opt/signoff $sdc
+if {$units eq "units"} {
+  synthesize
+  report_cell_usage > $out/cells_by_unit.txt
+} else {
+  synthesize -stages $out/stages
+  report_results > $out/results.txt
+  report_estimate > $out/estimate.txt
+  report_checks -path_count 20 > $out/paths.txt
+  write_netlist -flat $out/$top.v
+}

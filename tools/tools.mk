@@ -1,0 +1,29 @@
+# Command lines of the team's tools: gatesyn (synthesis), laypnr (place and route, as the flow's
+# OpenROAD), eqcheck (equivalence). The rest of the build names only these variables.
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQCHECK ?= eqcheck
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) -version 2>/dev/null | tail -1; $(EQCHECK) --version 2>/dev/null)
+
+# Scripts of this folder that a stage's result depends on
+SYNTHESIS_SCRIPTS   := $(TOOLS_DIR)/synth.tcl
+EQUIVALENCE_SCRIPTS := $(TOOLS_DIR)/eqcheck.sh
+
+# Synthesis: $(call SYNTHESIZE,TOP,SOURCE_LIST,SDC,OUT_DIR[,units])
+SYNTHESIZE = $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; false; }
+
+# The layout flow: $(call FLOW,TARGETS)
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=8 $(1)
+
+# Equivalence of the last netlist of the flow with the RTL, through the synthesized netlist:
+# $(call EQUIVALENCE,SOURCE_LIST,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,DIR)
+EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $(4) $(5)
+
+# The equivalence step under the checker's own name
+.PHONY: eqcheck
+eqcheck: equivalence

@@ -183,10 +183,11 @@ low while the core is in reset and high otherwise, so a sender that keeps to its
 The beats of one port form whole frames: a beat with ``egress_sop``, then beats without either flag, then
 a beat with ``egress_eop`` (a frame of one beat cannot occur, since frames are 60 to 1518 bytes). Every
 beat but the last holds 40 bytes. The last holds 40 minus ``egress_empty`` bytes. ``egress_error`` is read
-with ``egress_eop`` only. Beats of different ports may be interleaved in any order. Within a frame, beat
-k (the first is beat 0) must be accepted no later than 7k cycles after the first for a 50GbE port, and
-7k/2 cycles, rounded down, for a 100GbE port. A frame that runs short of data because a beat came later
-is ended with an error block, and the rest of it is discarded.
+with ``egress_eop`` only. The beats of a frame are presented back to back while the sender holds credits
+for the port: beat k (the first is beat 0) must be accepted no later than k cycles after the first, not
+counting cycles in which the sender has no credit for the port. Frames of different ports may be interleaved in
+any order. A frame that runs short of data because a beat came later is ended with an error block, and
+the rest of it is discarded.
 
 A beat for a port that is disabled, or unused in the port map, is accepted and dropped, and counted in
 ``DROPPED_BEATS``.
@@ -279,7 +280,9 @@ Registers
      - 0
      - Bits 15 to 0: frames sent with an error block, saturating
 
-Other addresses read as zero and ignore writes. A port is running while its lanes send. Its credit idle
+Other addresses read as zero and ignore writes. A port is running from the moment its lanes are
+armed to start until they stop. ``DROPPED_BEATS`` counts each beat refused for a disabled or unused
+port or for want of a credit, and not the discarded rest of a frame cut that way. Its credit idle
 bit is set when it is disabled and no credit return for it is pending. The group is idle when every port
 is disabled and every lane has stopped.
 

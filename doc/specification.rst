@@ -40,9 +40,11 @@ needs a slot every 6.78 cycles on average and a 100GbE port one every 3.39 cycle
      - 19.53 M
      - 3.39
 
-Symbols per slot is the one sizing parameter (``SYMBOLS``, 32 or 34). At 34 a codeword is 16 slots,
-the last carrying four data symbols, and the block counts and residues below are derived again by the
-same rules. The value chosen at the first synthesis and the reason are recorded in the plan document.
+Symbols per slot is the one sizing parameter (``SYMBOLS``, 32 or 34). At 34 a codeword is 16 slots, the
+last carrying four data symbols, and a slot takes 5.3 ring blocks on average, more than the five that
+one read of the five banks returns, so long frames could not keep up. The first synthesis counted about
+105,000 cells at 32 symbols, and 34 would add about 3,000 in the encoder alone, so 32 is both the value
+nearer the planned size and the only one the ring supports.
 
 Transmit path of one port
 -------------------------
@@ -66,8 +68,9 @@ the FCS (CRC-32 of IEEE 802.3 clause 3, sent least significant byte first) and c
   characters, and it is exactly this long whenever the next frame is waiting.
 
 Between frames, and whenever nothing is waiting, the port sends idle blocks. A frame marked with
-``egress_error``, and a frame cut by a disable or by running dry, ends with an error block (block type
-0x1E, eight 7-bit error codes 0x1E) in place of its terminate block. Payload bit i of a block is bit
+``egress_error``, and a frame cut by a disable, a credit overrun or by running dry, ends with an error
+block (block type 0x1E, eight 7-bit error codes 0x1E) in place of its terminate block, and two idle
+blocks follow it. Payload bit i of a block is bit
 (i mod 8) of byte (i div 8), byte 0 first; the block type is byte 0.
 
 Transcoding
@@ -329,7 +332,8 @@ read and a write of one entry on the same edge return the old word, which is why
 bypass. Zero is the source at codeword start. A port that starts, after reset or after the whole group
 was idle, starts at slot 0, so contexts need no valid bits. The marker count is kept in the calendar's
 flops, not in the residue bank as the plan had it, because the calendar needs the marker flag at the
-grant to tell the frame stage how many blocks to make.
+grant to tell the frame stage how many blocks to make. The residue therefore uses 209 of the residue
+bank's 322 bits, five of its seven macros.
 
 The parity loop
 ~~~~~~~~~~~~~~~
@@ -354,7 +358,7 @@ in five banks and one read returns five blocks.
 A frame starts at a fresh block, and every beat but the last holds exactly five blocks. The ring holds
 frame bytes only. The FCS is computed over the frame by a CRC-32 that folds a whole beat per cycle,
 finished over the two cycles after the last beat, and kept with the frame's length and error flag in a
-frame queue beside the banks (twelve frames for a 50GbE port, twenty-four for a 100GbE port). Keeping the
+frame queue beside the banks (sixteen frames for a 50GbE port, thirty-two for a 100GbE port). Keeping the
 FCS out of the ring lets it take the extra cycles without a second write cycle, so ``egress_ready``
 never falls during traffic, and a beat never needs more than five blocks of ring.
 
@@ -368,15 +372,19 @@ Frame stage
 The frame schedule of each port is decided at the grant: how many idle blocks, whether a start block,
 how many data blocks, and whether a terminate or error block, for the number of blocks that the slot
 takes. Only counts are decided there, so the ring read for the slot fetches exactly the blocks needed,
-and the frame stage assembles the contents two cycles later from the holdover (up to seven blocks read
+and the frame stage assembles the contents two cycles later from the holdover (up to eight blocks read
 earlier and not yet sent) and the new ring blocks.
 
-Within a frame the sender keeps ahead of the line. Beat k of a frame (the first is beat 0) must be
-accepted no later than 7k cycles after the first for a 50GbE port, and 7k/2 cycles (rounded down) for a
-100GbE port, slightly faster than the 7.2 and 3.6 cycles that five blocks take on the line. A frame
-starts on its first beat. The start block is placed at the first position in its slot after which no
+Within a frame the sender presents the beats back to back while it holds credits for the port: beat k
+of a frame (the first is beat 0) is accepted no later than k cycles after the first, not counting cycles
+in which the sender has no credit for the port, and ports interleave only between frames. A frame
+longer than the port's credits (840 bytes at 50GbE) waits for credits in mid-frame, which is safe
+because the ring then holds more than the line can take before the next credit returns. The rule lets a
+frame start on its first beat, which the latency target needs. The start block is placed at the first position in its slot after which no
 later slot can run short, given five ring blocks a read and beats that arrive no later than that
-rule allows. A frame that still runs short of data, because the sender broke the rule, is ended with
+rule allows. With one beat a cycle the beats stay ahead of the reads whatever the grant pattern, so the
+position depends on the slot index and the blocks at hand alone: with only the first beat at hand it is
+2 in slots 0, 4, 8 and 12, 1 in slots 3, 7 and 11, and 0 elsewhere, at both speeds. A frame that still runs short of data, because the sender broke the rule, is ended with
 an error block in place of the missing block, and the rest of its beats are discarded as they arrive.
 
 The last data of a frame is the last ring block, with the FCS bytes appended from the frame queue:
@@ -391,8 +399,9 @@ reset (tick when the phase plus 425 reaches 576, then the phase wraps), so the s
 staggered by 96 cycles and no two lanes run dry in the same cycle. The pacers run from reset whether or
 not their lanes send. The odd lane of a 100GbE pair ticks with the even lane's pacer.
 
-A lane sends one word at each tick once its port has started. A port starts at the first tick whose
-word count since reset is a multiple of five after its first slot's data is in its lane FIFO, so that
+A lane sends one word at each tick once its port has started. Each lane counts its pacer's ticks from
+reset as lane 0 counts them 96n cycles later, so that the count keeps the stagger. A port starts at the
+first tick whose count is a multiple of five after its first slot's data is in its lane FIFO, so that
 every slot of a 50GbE lane (five words) and every second slot of a 100GbE lane (two and a half words a
 slot) begins at a word count that is a multiple of five, however the ports were enabled.
 
@@ -408,7 +417,8 @@ Enabling a port returns its credits once, and the port starts a fresh codeword a
 group was idle, or resumes its stored codeword at its next slot otherwise. Disabling a port stops its
 grants, empties its ring and frame queue, clears its holdover and CRC remainder, and drops its beats
 from then on (they are counted). Slots already granted drain to the lanes, which then stop with
-``lane_valid`` low. A frame that the disable cut is ended with an error block before the port's next
+``lane_valid`` low. A 100GbE lane that stops with half a word left keeps it in its FIFO until the port
+resumes, and drops it if the group goes idle. A frame that the disable cut is ended with an error block before the port's next
 frame, when the port is enabled again. Credits already owed are not returned after the disable, and the
 status register shows when the port has no credit return pending.
 
@@ -512,8 +522,8 @@ Sizes and margins
      - 105 blocks, 21 credits
      - 42 rows of five banks per pair, five blocks a credit
    * - Frame queue
-     - 12 or 24 frames
-     - 21 or 42 credits, two beats a frame at least, one frame partly sent
+     - 16 or 32 frames
+     - A full ring and holdover, 113 blocks, hold fourteen 60-byte frames besides the one being sent
    * - Egress bus load, worst
      - 89%
      - Six 50GbE ports of 81-byte frames, three beats per 14 blocks

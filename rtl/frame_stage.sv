@@ -7,6 +7,8 @@ module frame_stage #(
   // At 34 symbols a slot takes 5.3 ring blocks on average, more than one read a grant returns, so
   // the start rule keeps long frames waiting; the ring reads are sized for 32.
   parameter int SYMBOLS = 32,
+  // Largest delay of a grant after its lane-paced time, in cycles. The start rule holds for any delay
+  // while the sender keeps a frame's beats back to back, so no table depends on it.
   parameter int GRANT_JITTER = 3
 ) (
   input  logic              clk,
@@ -90,16 +92,6 @@ module frame_stage #(
     return 4 * ((end_bit + 256) / 257 - (first_bit + 256) / 257);
   endfunction
 
-  // Fewest cycles from a port's grant to its n-th next grant: the whole lane words of n slots (a
-  // 100GbE lane alternates slots of two and three words), less the calendar's largest grant delay
-  function automatic int grant_distance(input int slots, input int lanes);
-    int words;
-    int cycles;
-    words = (slots * 10 * SYMBOLS) / (64 * lanes);
-    cycles = (words * 576) / 425 - GRANT_JITTER;
-    return (cycles > slots) ? cycles : slots;
-  endfunction
-
   // Least margin of five reads a grant over the demand of the slots after the given one
   function automatic int read_floor(input int slot, input int slots);
     int least;
@@ -117,60 +109,41 @@ module frame_stage #(
   // Start rule. A frame whose start block is at position p of a slot of c blocks sends D = c - 1 - p
   // data blocks there, and the next n slots take C(n) more (marker slots take fewer, which only
   // helps). Reads give at most five ring blocks a grant, so with X blocks of the frame at hand now,
-  // n grants later at most X + 5n are at hand: D <= X + min over n of (5n - C(n)). A frame still
-  // arriving is also held to its beats. Beat k comes at most 7k cycles (floor(7k/2) at 100GbE) after
-  // the first and is seen one cycle after it is accepted. With a = G - 1 - A the age of the first
-  // beat at this grant, K the beats due by now and phi = (w a + w - 1) mod 7 (w = 1 at 50GbE, 2 at
-  // 100GbE), grant n, which comes L(n) or more cycles later, sees K + floor((phi + w L(n))/7) beats.
-  // Beats that arrive by grant i are read at most five a grant from then on, so the frame has at
-  // least min over i <= n of 5 beats(i) + 5 (n - i) blocks at grant n, which gives
-  // D <= 5K + min over i of (5 floor((phi + w L(i))/7) - C(i) + min over d of (5d - C(i, d))).
-  // Both terms are tabled by slot index and phase below. For a frame whose end is known only the
-  // reads up to its last block count, and its data is kept out of the start slot's last position so
-  // that it ends in a later slot. The start block goes at the first free position that meets the
-  // lesser bound, and the frame waits for a later slot where none does. A calendar that delays a
-  // grant by more than GRANT_JITTER cycles breaks L(n), and the assertion on running dry fires.
-  function automatic logic [31:0][4:0][7:0] read_table();
-    logic [31:0][4:0][7:0] table_value;
-    table_value = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int count = 1; count <= 3; count++)
-        table_value[slot][count] = 8'(read_floor(slot, count));
-      table_value[slot][4] = 8'(read_floor(slot, HORIZON));
-    end
-    return table_value;
-  endfunction
-
-  function automatic logic [1:0][31:0][7:0][7:0] send_table();
-    logic [1:0][31:0][7:0][7:0] table_value;
-    int floors [SLOTS];
-    for (int slot = 0; slot < SLOTS; slot++)
-      floors[slot] = read_floor(slot, HORIZON);
-    table_value = '0;
-    for (int mode = 0; mode < 2; mode++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int phase = 0; phase < 7; phase++) begin
-          int least;
-          int demand;
-          least = 127;
-          demand = 0;
-          for (int step = 1; step <= HORIZON; step++) begin
+  // n grants later at most X + 5n are at hand: D <= X + min over n of (5n - C(n)).
+  // The sender delivers a frame's beats back to back, one a cycle, and grants of one port are at
+  // least a cycle apart. With K beats of the frame accepted by this grant, grant n finds K + n beats
+  // or more, 5K + 5n blocks, while X <= 5K since no more than K beats can have arrived. The beats
+  // thus keep ahead of the reads, and the read bound is the only one for a frame still arriving,
+  // whatever the calendar's grant delay. A sender that waits for a credit in mid-frame does so with a
+  // full ring, which serves the reads as well. At 32 symbols a frame on an empty ring with its first beat
+  // alone (X = 5) starts at position 2 of a slot of eight blocks, at position 1 of slots 3, 7 and 11,
+  // and at position 0 of the other slots of four.
+  // A queued frame, whose length is known, counts only the reads up to its last block, and its last
+  // block is kept out of the start slot so that the frame ends in a later slot. The start block goes
+  // at the first free position that meets the bounds, and the frame waits for a later slot where none
+  // does. A frame with a gap between its beats can still run dry, and the assertion on running dry
+  // checks that ingress saw it late.
+  // The table below holds, by slot index, slot size (0, 4 or 8 blocks), blocks at hand and horizon (the
+  // whole one, the next one to three slots, or none for a queued frame all at hand), whether the read
+  // bound lets a start fit in the slot, the earliest position and the holdover left after the start.
+  function automatic logic [31:0][3:0][8:0][4:0][8:0] start_table();
+    logic [31:0][3:0][8:0][4:0][8:0] table_value;
+    for (int slot = 0; slot < 32; slot++)
+      for (int size = 0; size < 4; size++)
+        for (int hand = 0; hand <= 8; hand++)
+          for (int reach = 0; reach <= 4; reach++) begin
+            int margin;
             int bound;
-            demand += slot_blocks((slot + step) % SLOTS);
-            bound = 5 * ((phase + (mode + 1) * grant_distance(step, mode + 1)) / 7) - demand
-                    + floors[(slot + step) % SLOTS];
-            if (bound < least)
-              least = bound;
+            margin = (reach == 0 || slot >= SLOTS) ? 0 : read_floor(slot, (reach == 4) ? HORIZON : reach);
+            bound = 4 * size - 1 - hand - margin;
+            table_value[slot][size][hand][reach][8] = slot < SLOTS && size < 3 && bound < 4 * size;
+            table_value[slot][size][hand][reach][7:4] = (bound < 0) ? 4'd0 : 4'(bound);
+            table_value[slot][size][hand][reach][3:0] = (bound < 0) ? 4'(hand + 1 - 4 * size) : 4'(-margin);
           end
-          table_value[mode][slot][phase] = 8'(least);
-        end
-      end
-    end
     return table_value;
   endfunction
 
-  localparam logic [31:0][4:0][7:0] READ_MARGIN = read_table();
-  localparam logic [1:0][31:0][7:0][7:0] SEND_MARGIN = send_table();
+  localparam logic [31:0][3:0][8:0][4:0][8:0] START_TABLE = start_table();
 
   localparam logic [2:0] KIND_NONE = 3'd0;
   localparam logic [2:0] KIND_IDLE = 3'd1;
@@ -250,7 +223,6 @@ module frame_stage #(
   // Grant step: ring read, and the slot's inputs that do not depend on the port's frame state
   logic [2:0]      port;
   logic            granted;
-  logic            hundred;
   logic            close_here;
   logic            sop_here;
   logic            current_running;
@@ -258,17 +230,15 @@ module frame_stage #(
   logic            next_closes;
   logic [2:0]      next_last;
   logic            next_end_ring;
-  logic [2:0]      next_due;
-  logic [2:0]      next_phase;
   logic [8:0][3:0] start_at;
   logic [8:0]      start_fits;
   logic [8:0][3:0] start_held;
-  logic signed [9:0] other;
-  logic              other_fits;
+  logic signed [9:0] queued_bound;
+  logic              queued_fits;
+  logic [8:0][4:0][8:0] slot_starts;
 
   assign port = grant_port & {1'b1, !grant_port[2], 1'b1};
   assign granted = grant_valid && (grant_port < 3'd6);
-  assign hundred = pair_mode[port[2:1]] && !port[0];
   assign close_here = beat_close && beat_port == port;
   assign sop_here = beat_valid && beat_sop && beat_port == port;
   assign current_running = started[port] && open_current[port];
@@ -278,24 +248,19 @@ module frame_stage #(
     next_closes = !queue_waiting[port] && next_open && close_here && !current_running;
     next_last = queue_waiting[port] ? head_last_bytes : beat_last_bytes;
     next_end_ring = (next_last != 3'd0) && (next_last <= 3'd3);
-    next_due = sop_here ? 3'd1 : open_due[port];
-    next_phase = sop_here ? (hundred ? 3'd1 : 3'd0) : open_phase[port];
 
     // For each count of blocks at hand after the current frame: the earliest start position, whether
     // it fits in the slot, and the holdover left after a start there. The read bounds of each horizon
     // depend on the grant alone, and the queued frame's length only picks one of them.
-    if (queue_waiting[port])
-      other = 10'(grant_blocks) - 10'(head_blocks) + 10'(next_end_ring);
-    else
-      other = 10'(grant_blocks) - 10'sd1 - 10'(5 * next_due)
-              - 10'($signed(SEND_MARGIN[hundred][grant_slot][next_phase]));
-    other_fits = other < $signed(10'(grant_blocks));
+    queued_bound = 10'(grant_blocks) - 10'(head_blocks) + 10'(next_end_ring);
+    queued_fits = !queue_waiting[port] || queued_bound < $signed(10'(grant_blocks));
 
+    slot_starts = START_TABLE[grant_slot][grant_blocks[3:2]];
     for (int hand = 0; hand <= 8; hand++) begin
-      logic [4:0]        horizon;
-      logic signed [9:0] bound;
-      logic              bound_fits;
-      logic [3:0]        held_start;
+      logic [4:0] horizon;
+      logic [3:0] bound;
+      logic       bound_fits;
+      logic [3:0] held_start;
       horizon[4] = !queue_waiting[port] || head_blocks > 8'(hand + 20);
       horizon[3] = !horizon[4] && head_blocks > 8'(hand + 15);
       horizon[2] = !horizon[4] && !horizon[3] && head_blocks > 8'(hand + 10);
@@ -305,26 +270,16 @@ module frame_stage #(
       bound_fits = 1'b0;
       held_start = '0;
       for (int reach = 0; reach <= 4; reach++) begin
-        logic signed [9:0] margin;
-        logic signed [9:0] reach_bound;
-        margin = 10'($signed(READ_MARGIN[grant_slot][reach]));
-        reach_bound = 10'(grant_blocks) - 10'sd1 - 10'(hand) - margin;
-        if (horizon[reach]) begin
-          bound = reach_bound;
-          bound_fits = reach_bound < $signed(10'(grant_blocks));
-          held_start = 4'(-margin);
-        end
+        bound_fits = bound_fits | (slot_starts[hand][reach][8] && horizon[reach]);
+        bound = bound | (slot_starts[hand][reach][7:4] & {4{horizon[reach]}});
+        held_start = held_start | (slot_starts[hand][reach][3:0] & {4{horizon[reach]}});
       end
-      if (other > bound) begin
-        bound = other;
-        held_start = 4'(10'(hand) + 10'sd1 - 10'(grant_blocks) + other);
+      if (queue_waiting[port] && queued_bound > $signed(10'(bound))) begin
+        bound = queued_bound[3:0];
+        held_start = 4'(hand) + 4'd1 + 4'(next_end_ring) - head_blocks[3:0];
       end
-      if (bound < 10'sd0) begin
-        bound = 10'sd0;
-        held_start = 4'(10'(hand) + 10'sd1 - 10'(grant_blocks));
-      end
-      start_fits[hand] = bound_fits && other_fits;
-      start_at[hand] = bound[3:0];
+      start_fits[hand] = bound_fits && queued_fits;
+      start_at[hand] = bound;
       start_held[hand] = held_start;
     end
   end

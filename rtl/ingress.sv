@@ -156,9 +156,6 @@ module ingress #(
   logic [5:0][5:0]  held;
   logic [5:0]       discard;
   logic [5:0][7:0]  frame_blocks;
-  logic [5:0][5:0]  received;
-  logic [5:0][5:0]  due;
-  logic [5:0][2:0]  phase;
   logic [5:0]       late;
   logic [5:0][31:0] crc;
 
@@ -294,8 +291,6 @@ module ingress #(
   // Per-port state update
   logic [5:0]      this_beat;
   logic [5:0]      this_abandon;
-  logic [5:0][2:0] phase_step;
-  logic [5:0]      phase_wrap;
   logic [5:0]      credit_eligible;
   logic            credit_pick;
   logic [2:0]      credit_next;
@@ -307,8 +302,6 @@ module ingress #(
       hundred[index] = pair_mode[index / 2] && (index % 2 == 0);
       this_beat[index] = port_ok && (port == 3'(index));
       this_abandon[index] = abandon_valid && (abandon_port == 3'(index));
-      phase_step[index] = phase[index] + (hundred[index] ? 3'd2 : 3'd1);
-      phase_wrap[index] = (phase_step[index] >= 3'd7) || (phase_step[index] < phase[index]);
     end
   end
 
@@ -318,9 +311,6 @@ module ingress #(
       open_frame <= '0;
       discard <= '0;
       late <= '0;
-      due <= '0;
-      phase <= '0;
-      received <= '0;
     end else begin
       for (int index = 0; index < 6; index++) begin
         if (!port_active[index]) begin
@@ -335,9 +325,6 @@ module ingress #(
             open_frame[index] <= !close;
             discard[index] <= 1'b0;
             late[index] <= 1'b0;
-            received[index] <= 6'd1;
-            due[index] <= 6'd1;
-            phase[index] <= hundred[index] ? 3'd3 : 3'd1;
           end else begin
             if ((this_beat[index] && close) || this_abandon[index])
               open_frame[index] <= 1'b0;
@@ -350,14 +337,6 @@ module ingress #(
               discard[index] <= !in_eop;
             else if (this_beat[index] && in_eop)
               discard[index] <= 1'b0;
-
-            if (this_beat[index] && keep && received[index] != 6'h3F)
-              received[index] <= received[index] + 6'd1;
-
-            // Beat k is due 7k cycles after the first at 50GbE, floor(7k/2) at 100GbE
-            phase[index] <= phase_wrap[index] ? phase_step[index] - 3'd7 : phase_step[index];
-            if (phase_wrap[index] && due[index] != 6'h3F)
-              due[index] <= due[index] + 6'd1;
 
             if (open_frame[index] && open_late[index])
               late[index] <= 1'b1;
@@ -377,13 +356,15 @@ module ingress #(
     end
   end
 
+  // Beat k of a frame is due k cycles after the first, so a frame is late from the first cycle after
+  // its first beat that brings none of its beats. No due count or phase is kept, and the frame stage
+  // reads neither output.
   always_comb begin
-    for (int index = 0; index < 6; index++) begin
-      open_due[index] = (due[index] > 6'd7) ? 3'd7 : due[index][2:0];
-      open_late[index] = late[index] || (due[index] > received[index] + 6'(this_beat[index] && keep));
-    end
+    for (int index = 0; index < 6; index++)
+      open_late[index] = late[index] || (open_frame[index] && !(this_beat[index] && keep));
   end
-  assign open_phase = phase;
+  assign open_due = '0;
+  assign open_phase = '0;
 
   // Credit return: five blocks a credit, one credit a cycle, ports in turn
   logic [5:0][8:0] ring_size;

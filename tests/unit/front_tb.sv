@@ -159,18 +159,21 @@ module front_tb;
   endfunction
 
   // Test settings
-  int       lazy_percent;
-  int       lazy_slack;
   int       pause_percent;
+  int       spacing_least;
+  int       spacing_most;
   bit [5:0] sending;
   bit [5:0] granting;
   int       late_port;
   int       late_frame;
+  int       late_gap;
   int       overrun_port;
   int       error_percent;
   int       max_size;
 
-  // Sender: one beat a cycle for the group, earliest deadline first, within credits
+  // Sender: one beat a cycle for the group. The beats of a frame go back to back, and the next frame,
+  // of any port, starts only after the last beat of the one before. A frame starts with credits for
+  // all its beats or for the port's whole allowance, and a longer frame waits for credits in mid-frame.
   int credits [6];
   int beat_index [6];
   int first_cycle [6];
@@ -179,32 +182,44 @@ module front_tb;
   int dropped_seen;
   int errored_seen;
   int late_beats;
+  int credit_waits;
   int send_port;
+  int current_port;
+  int next_start;
   bit send_overrun;
-  bit starved [6];
-
-  function automatic int beat_deadline(input int port, input int beat);
-    if (pair_mode[port / 2] && port % 2 == 0)
-      return (7 * beat) / 2;
-    return 7 * beat;
-  endfunction
+  bit excused [6];
 
   function automatic int beat_count(input int frame);
     return (frame_size[frame] + 39) / 40;
   endfunction
 
+  function automatic int allowance(input int port);
+    return (pair_mode[port / 2] && port % 2 == 0) ? 42 : 21;
+  endfunction
+
+  function automatic bit ready_to_start(input int port);
+    int frame;
+    int needed;
+    if (!sending[port] || waiting_to_send(port) == 0 || beat_index[port] != 0)
+      return 1'b0;
+    frame = send_list[port][send_head[port] % FIFO];
+    needed = (beat_count(frame) < allowance(port)) ? beat_count(frame) : allowance(port);
+    return credits[port] >= needed;
+  endfunction
+
   always @(posedge clk) begin
     int best;
-    int best_deadline;
-    bit best_overrun;
+    int ready_ports;
+    int pick;
     int frame;
     int beat;
     int last;
-    int deadline;
-    int earliest;
     bit overrun;
+    bit held;
     if (reset) begin
       egress_valid <= 1'b0;
+      current_port = -1;
+      next_start = 0;
     end else begin
       if (egress_credit_valid)
         credits[egress_credit_port]++;
@@ -222,40 +237,42 @@ module front_tb;
           send_head[send_port]++;
           beat_index[send_port] = 0;
           frames_sent[send_port]++;
+          current_port = -1;
+          next_start = cycle + $urandom_range(spacing_most, spacing_least);
         end
       end
 
+      // A port that stops sending leaves its frame unfinished
+      if (current_port >= 0 && !sending[current_port])
+        current_port = -1;
+
       best = -1;
-      best_deadline = 0;
-      best_overrun = 0;
-      for (int port = 0; port < 6; port++) begin
-        if (sending[port] && waiting_to_send(port) > 0) begin
-          overrun = (port == overrun_port) && beat_index[port] > 0 && credits[port] == 0;
-          if (credits[port] <= 0 && beat_index[port] > 0)
-            starved[port] = 1'b1;
-          if (credits[port] > 0 || overrun) begin
-            if (beat_index[port] == 0) begin
-              deadline = cycle + 1000;
-              earliest = ($urandom_range(99) < pause_percent) ? cycle + 1 : cycle;
-            end else begin
-              deadline = first_cycle[port] + beat_deadline(port, beat_index[port]);
-              earliest = ($urandom_range(99) < lazy_percent) ? deadline - lazy_slack : cycle;
-              if (port == late_port && frames_sent[port] == late_frame && beat_index[port] >= 2) begin
-                earliest = deadline + 40;
-                deadline = deadline + 1000;
-              end
-              if (overrun)
-                earliest = cycle;
-              // A beat already late through a lack of credits waits behind the others
-              if (deadline < cycle)
-                deadline = deadline + 1000;
+      overrun = 1'b0;
+      if (current_port >= 0) begin
+        overrun = current_port == overrun_port && credits[current_port] == 0;
+        held = current_port == late_port && frames_sent[current_port] == late_frame && beat_index[current_port] == 2 &&
+               cycle < first_cycle[current_port] + 2 + late_gap;
+        if (credits[current_port] <= 0 && !overrun) begin
+          excused[current_port] = 1'b1;
+          credit_waits++;
+        end
+        if ((credits[current_port] > 0 || overrun) && !held)
+          best = current_port;
+      end else if (cycle >= next_start && $urandom_range(99) >= pause_percent) begin
+        ready_ports = 0;
+        for (int port = 0; port < 6; port++)
+          if (ready_to_start(port))
+            ready_ports++;
+        if (ready_ports > 0) begin
+          pick = $urandom_range(ready_ports - 1);
+          for (int port = 0; port < 6; port++)
+            if (ready_to_start(port)) begin
+              if (pick == 0)
+                best = port;
+              pick--;
             end
-            if (cycle >= earliest && (best < 0 || deadline < best_deadline)) begin
-              best = port;
-              best_deadline = deadline;
-              best_overrun = overrun;
-            end
-          end
+          current_port = best;
+          excused[best] = best == late_port && frames_sent[best] == late_frame;
         end
       end
 
@@ -273,11 +290,8 @@ module front_tb;
         egress_empty <= (beat == last) ? 6'(40 * (last + 1) - frame_size[frame]) : 6'd0;
         egress_error <= (beat == last) && frame_mark_error[frame];
         send_port = best;
-        send_overrun = best_overrun;
-        if (beat == 0)
-          starved[best] = 1'b0;
-        if (beat > 0 && cycle > first_cycle[best] + beat_deadline(best, beat) && best != late_port &&
-            !best_overrun && !starved[best])
+        send_overrun = overrun;
+        if (beat > 0 && cycle > first_cycle[best] + beat && !excused[best])
           late_beats++;
         if (beat == 0 && !frame_dropped[frame]) begin
           expect_list[best][expect_tail[best] % FIFO] = frame;
@@ -285,10 +299,11 @@ module front_tb;
         end
         if (best == late_port && frames_sent[best] == late_frame && beat == 2)
           frame_may_error[frame] = 1'b1;
-        if (best_overrun) begin
+        if (overrun) begin
           frame_must_error[frame] = 1'b1;
           dropped_expected++;
           overrun_port = -1;
+          excused[best] = 1'b1;
         end
       end else begin
         egress_valid <= 1'b0;
@@ -395,7 +410,9 @@ module front_tb;
   int grant_trace_port [$];
   int grant_trace_blocks [$];
   int grant_trace_cycle [$];
+  bit grant_trace_alone [$];
 
+  // A grant finds a frame's first beat alone when the beat is being written into an empty ring
   always @(posedge clk) begin
     if (!reset && grant_valid) begin
       if (cycle - last_grant[grant_port] < 8)
@@ -404,8 +421,36 @@ module front_tb;
       grant_trace_port.push_back(int'(grant_port));
       grant_trace_blocks.push_back(int'(grant_blocks));
       grant_trace_cycle.push_back(cycle);
+      grant_trace_alone.push_back(beat_valid && beat_sop && beat_port == grant_port && ring_count[grant_port] == 8'd0);
     end
   end
+
+  // Earliest safe start position in a slot for a frame with five blocks at hand, found by following
+  // the holdover over three codewords with five ring blocks a grant and eight blocks of room
+  function automatic int first_beat_position(input int slot);
+    int count;
+    int held;
+    bit short;
+    count = blocks_of(0, slot, 1'b0);
+    for (int position = 0; position < count; position++) begin
+      held = 5 - (count - 1 - position);
+      short = held < 0;
+      for (int step = 1; step <= 3 * SLOTS && !short; step++) begin
+        held = (held + 5 > 8) ? 8 : held + 5;
+        if (held < blocks_of(0, (slot + step) % SLOTS, 1'b0))
+          short = 1'b1;
+        held -= blocks_of(0, (slot + step) % SLOTS, 1'b0);
+      end
+      if (!short)
+        return position;
+    end
+    return -1;
+  endfunction
+
+  // Start positions seen for a frame on an idle port whose first beat was alone at the grant
+  bit watch_starts;
+  int start_seen [2][32];
+  int start_count [2][32];
 
   // Receiver: decodes each port's blocks back into frames
   bit          in_frame [6];
@@ -456,9 +501,13 @@ module front_tb;
   always @(posedge clk) begin
     int port;
     int length;
+    int wide;
+    int started_at;
+    bit alone;
     logic [63:0] block;
     if (!reset && frame_valid) begin
       port = int'(frame_port);
+      alone = 1'b0;
       if (grant_trace_port.size() == 0) begin
         fail("slot without a grant");
       end else begin
@@ -466,10 +515,15 @@ module front_tb;
             cycle - grant_trace_cycle[0] != 3)
           fail("slot out of step with the grants");
         slot_cycle = grant_trace_cycle[0];
+        alone = grant_trace_alone[0];
         grant_trace_port.delete(0);
         grant_trace_blocks.delete(0);
         grant_trace_cycle.delete(0);
+        grant_trace_alone.delete(0);
       end
+      alone = alone && watch_starts && !in_frame[port] && gap_seen[port] >= gap_needed[port] &&
+              waiting_to_check(port) == 1 && frame_count != 4'd0 && !frame_marker;
+      started_at = -1;
       for (int position = 0; position < 8; position++)
         if (position >= int'(frame_count) && (frame_payload[64*position +: 64] != 64'd0 || frame_control[position]))
           fail("block beyond the slot's count is not zero");
@@ -499,6 +553,8 @@ module front_tb;
             fail($sformatf("port %0d: gap of %0d idle blocks, %0d needed", port, gap_seen[port], gap_needed[port]));
           in_frame[port] = 1;
           received_count[port] = 0;
+          if (started_at < 0)
+            started_at = position;
         end else if (block == {{8{7'h1E}}, 8'h1E}) begin
           error_blocks++;
           if (in_frame[port])
@@ -537,6 +593,18 @@ module front_tb;
           gap_needed[port] = (length <= 3) ? 1 : 2;
           gap_seen[port] = 0;
         end
+      end
+
+      if (alone) begin
+        wide = (pair_mode[port / 2] && port % 2 == 0) ? 1 : 0;
+        if (started_at < 0)
+          fail($sformatf("port %0d: frame on an empty ring did not start in slot %0d with its first beat", port,
+                         frame_slot));
+        else if (started_at != first_beat_position(int'(frame_slot)))
+          fail($sformatf("port %0d: frame with its first beat alone started at position %0d of slot %0d, not %0d",
+                         port, started_at, frame_slot, first_beat_position(int'(frame_slot))));
+        start_seen[wide][frame_slot] = started_at;
+        start_count[wide][frame_slot]++;
       end
     end
 
@@ -667,14 +735,15 @@ module front_tb;
     return ports;
   endfunction
 
-  task automatic run_traffic(input string name, input logic [2:0] mode, input int frames, input int lazy,
+  task automatic run_traffic(input string name, input logic [2:0] mode, input int frames, input int spacing,
                              input int pause, input int limit);
     logic [5:0] ports;
     int before_checked;
     int before_excess;
     int checked;
     ports = used_ports(mode);
-    lazy_percent = lazy;
+    spacing_least = 0;
+    spacing_most = spacing;
     pause_percent = pause;
     before_excess = excess_idle;
     before_checked = 0;
@@ -692,6 +761,42 @@ module front_tb;
              checked - before_checked, excess_idle - before_excess);
   endtask
 
+  // One port alone with short frames far apart, so that every frame finds an empty ring
+  task automatic first_beat_run(input logic [2:0] mode, input int port, input int frames);
+    int frame;
+    start_group(mode, 6'(1 << port));
+    spacing_least = 30;
+    spacing_most = 70;
+    pause_percent = 0;
+    for (int batch = 0; batch < frames; batch += 100) begin
+      for (int index = 0; index < 100; index++)
+        frame = new_frame(port, $urandom_range(60, 120));
+      wait_drained(10000);
+    end
+    spacing_least = 0;
+    spacing_most = 0;
+  endtask
+
+  task automatic report_first_beat(input int wide);
+    string line;
+    line = "";
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (blocks_of(0, slot, 1'b0) == 0)
+        line = {line, " -"};
+      else if (start_count[wide][slot] == 0)
+        fail($sformatf("%0sGbE: no frame found its first beat alone at a grant of slot %0d",
+                       (wide != 0) ? "100" : "50", slot));
+      else
+        line = {line, $sformatf(" %0d", start_seen[wide][slot])};
+    end
+    $display("%0sGbE, first beat alone on an empty ring, start position in slots 0 to %0d:%s",
+             (wide != 0) ? "100" : "50", SLOTS - 1, line);
+    line = "";
+    for (int slot = 0; slot < SLOTS; slot++)
+      line = {line, $sformatf(" %0d", start_count[wide][slot])};
+    $display("%0sGbE, frames seen by slot:%s", (wide != 0) ? "100" : "50", line);
+  endtask
+
   initial begin
     int frame;
     cycle = 0;
@@ -706,18 +811,21 @@ module front_tb;
     granting = '0;
     late_port = -1;
     late_frame = -1;
+    late_gap = 40;
     overrun_port = -1;
     error_percent = 0;
     marker_spacing = 3;
     max_size = 400;
-    lazy_percent = 0;
-    lazy_slack = 6;
     pause_percent = 0;
+    spacing_least = 0;
+    spacing_most = 0;
+    watch_starts = 1'b1;
     max_delay = 0;
     dropped_expected = 0;
     dropped_seen = 0;
     errored_seen = 0;
     late_beats = 0;
+    credit_waits = 0;
     excess_idle = 0;
     error_blocks = 0;
     for (int port = 0; port < 6; port++) begin
@@ -731,6 +839,11 @@ module front_tb;
       frames_sent[port] = 0;
       received_count[port] = 0;
     end
+    for (int wide = 0; wide < 2; wide++)
+      for (int slot = 0; slot < 32; slot++) begin
+        start_seen[wide][slot] = -1;
+        start_count[wide][slot] = 0;
+      end
 
     wait_cycles(5);
     reset = 1'b0;
@@ -740,37 +853,33 @@ module front_tb;
     run_traffic("mixed, backlogged", 3'b001, 40, 0, 0, 12000);
     run_traffic("all 100GbE, backlogged", 3'b111, 30, 0, 0, 10000);
 
-    // Beats at the latest the rule allows, frames apart so that rings run empty
+    // Frames up to the largest size, apart so that rings run empty. A 50GbE frame of more than 21
+    // beats waits for credits in mid-frame.
     max_size = 1518;
-    run_traffic("all 50GbE, beats at their deadline", 3'b000, 12, 100, 20, 20000);
-    run_traffic("mixed, beats at their deadline", 3'b010, 12, 100, 20, 20000);
-
-    // One port alone, every beat exactly at its deadline
-    lazy_slack = 0;
-    lazy_percent = 100;
-    pause_percent = 30;
-    start_group(3'b000, 6'b000010);
-    queue_frames(1, 16, 0);
-    wait_drained(20000);
-    start_group(3'b100, 6'b010000);
-    queue_frames(4, 24, 0);
-    wait_drained(20000);
-    $display("single ports, beats exactly at their deadline: done");
-    lazy_slack = 6;
+    run_traffic("all 50GbE, frames apart", 3'b000, 12, 60, 20, 30000);
+    run_traffic("mixed, frames apart", 3'b010, 12, 60, 20, 30000);
     max_size = 400;
 
-    // Marked frames and a late beat
+    // Frames on an empty ring, with their first beat alone at a grant of every slot index
+    marker_spacing = 1000;
+    first_beat_run(3'b000, 1, 1500);
+    first_beat_run(3'b100, 4, 800);
+    marker_spacing = 3;
+    report_first_beat(0);
+    report_first_beat(1);
+
+    // Marked frames and a frame with a gap between its beats
+    watch_starts = 1'b0;
     error_percent = 20;
     late_port = 3;
     late_frame = frames_sent[3] + 4;
-    run_traffic("errors", 3'b001, 16, 50, 10, 12000);
+    run_traffic("errors", 3'b001, 16, 20, 10, 12000);
     error_percent = 0;
     late_port = -1;
 
-    // A beat far beyond its deadline on an idle port: the frame runs dry and ends with an error block
+    // A gap of 40 cycles after the second beat on an idle port: the frame runs dry and ends with an
+    // error block, and the rest of it is discarded
     start_group(3'b000, 6'b001000);
-    lazy_percent = 100;
-    lazy_slack = 0;
     late_port = 3;
     late_frame = frames_sent[3];
     frame = new_frame(3, 1000);
@@ -778,7 +887,6 @@ module front_tb;
     queue_frames(3, 3, 0);
     wait_drained(4000);
     late_port = -1;
-    lazy_slack = 6;
 
     // Beats to a disabled port are dropped
     start_group(3'b000, 6'b000001);
@@ -836,6 +944,7 @@ module front_tb;
              distance_count[3], distance_count[4]);
     $display("largest grant delay %0d cycles, %0d error blocks, %0d errored-frame pulses, %0d beats dropped",
              max_delay, error_blocks, errored_seen, dropped_seen);
+    $display("%0d cycles in which a frame waited for a credit in mid-frame", credit_waits);
     if (dropped_seen != dropped_expected)
       fail($sformatf("%0d beats dropped, %0d expected", dropped_seen, dropped_expected));
     if (errored_seen != error_blocks)

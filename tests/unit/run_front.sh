@@ -1,9 +1,12 @@
 #!/bin/sh
 # Unit test of the ingress side: ingress, staging buffer and frame stage
+# Usage: run_front.sh [first seed [number of seeds]]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${BUILD_DIR:-$root/build}/unit/front
+first=${1:-${SEED:-1}}
+count=${2:-1}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -17,12 +20,28 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --assert \
   exit 1
 fi
 
-seed=${SEED:-1}
-"$work/front_tb" +verilator+seed+"$seed" >"$work/run.log" 2>&1
-cat "$work/run.log"
-if grep -q "^front_tb PASS" "$work/run.log" && ! grep -q "Assertion failed" "$work/run.log"; then
+# A seed passes only with the bench's own verdict and no failed assertion
+failed=0
+seed=$first
+while [ "$seed" -lt $((first + count)) ]; do
+  log=$work/run_$seed.log
+  timeout 600 "$work/front_tb" +verilator+seed+"$seed" >"$log" 2>&1
+  if [ "$count" -eq 1 ]; then
+    cat "$log"
+  fi
+  if grep -q "^front_tb PASS" "$log" && ! grep -q "Assertion failed" "$log"; then
+    echo "seed $seed: PASS"
+  else
+    echo "seed $seed: FAIL, see $log"
+    grep -m 5 -e "^FAIL" -e "Assertion failed" "$log"
+    failed=$((failed + 1))
+  fi
+  seed=$((seed + 1))
+done
+
+if [ "$failed" -eq 0 ]; then
   echo "PASS"
   exit 0
 fi
-echo "FAIL"
+echo "FAIL ($failed of $count seeds)"
 exit 1

@@ -267,7 +267,7 @@ Registers
    * - 0x14
      - ``STATUS``
      - read, write 1 to clear
-     -
+     - 0x00013F00
      - Bits 5 to 0: port running; bits 13 to 8: credit idle; bit 16: group idle; bit 17: port map write refused (sticky); bit 18: lane underrun (sticky)
    * - 0x18
      - ``DROPPED_BEATS``
@@ -304,7 +304,8 @@ Requests that meet
    * - A credit returned in the cycle a beat of the same port is accepted
      - Both count; the order is free
    * - ``MARKER_SPACING`` written during traffic
-     - Used from the next marker decision of each port, at most two codewords later
+     - Each port's next marker group comes the new number of codewords after its last one, or at the
+       old spacing if that decision was already taken
    * - ``STATUS`` sticky bit cleared in the cycle its event recurs
      - The bit stays set
    * - A counter cleared in the cycle it counts

@@ -462,7 +462,9 @@ Latency
 -------
 
 Latency is counted from the edge that accepts a frame's first beat to the edge that presents the lane
-word holding the first bit of its start block, on a port whose ring is empty. We read "without
+word holding the first payload bit of its start block (the first bit of its block type), on a port whose
+ring is empty. Slots that carry marker bits are not counted as slot indexes of the codeword for
+``first_symbol_cycles``, since a marker group is contention by this reading. We read "without
 contention" as the frame being in time for its port's next slot that can take a new block, that is a
 slot not taken by another frame, a marker group or the codeword's parity. The testbench offers the frame
 at each cycle of one slot period, takes the least latency, and reports the largest such value over

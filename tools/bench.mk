@@ -3,6 +3,7 @@
 BENCH_BUILD := build/bench
 BENCH_RUNS := workload latency core_reset reg_reset credits errors markers stagger resume registers distances
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS := $(wildcard models/*.sv)
 BENCH_TB := tb/oberalp_ref_pkg.sv tb/oberalp_tx_tb.sv
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
@@ -11,11 +12,11 @@ BENCH_PERIOD := 0.8888
 # A run passes when its last line before the simulator's own report is BENCH PASS
 BENCH_VERDICT = grep -v -e '^- ' -e '^FIGURE ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -qx 'BENCH PASS'
 
-$(BENCH_BUILD)/verilator/bench: $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_BUILD)/verilator/bench: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
 	  --top-module oberalp_tx_tb -Mdir $(BENCH_BUILD)/verilator -o bench \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) \
 	  > $(BENCH_BUILD)/verilator/build.log 2>&1 \
 	  || (tail -n 20 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
@@ -35,7 +36,7 @@ bench: $(BENCH_BUILD)/verilator/bench
 
 bench-poppy:
 	@mkdir -p $(BENCH_BUILD)/poppy
-	@printf '%s\n' $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) > $(BENCH_BUILD)/poppy/files.f
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) > $(BENCH_BUILD)/poppy/files.f
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_BUILD)/poppy/$$run.log; \

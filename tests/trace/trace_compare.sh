@@ -1,0 +1,49 @@
+#!/bin/sh
+# Lane traces of the sustained workload: the first verified release against the working tree
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/trace
+release=$(sed -n 's/^commit *//p' "$root/tests/trace/first_verified_release")
+test -n "$release" || { echo "trace-compare: no release commit recorded"; exit 1; }
+
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+
+# Both designs run under the working tree's testbench, so the stimulus is the same
+trace() {
+  name=$1
+  tree=$2
+  dir=$work/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  files=$(cd "$tree" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  sources=$(ls "$tree"/models/*.sv)
+  for file in $files; do
+    sources="$sources $tree/$file"
+  done
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
+    --top-module trace_top -Mdir "$dir" -o trace -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+    $sources $cells "$root/tb/oberalp_ref_pkg.sv" "$root/tb/oberalp_tx_tb.sv" "$root/tests/trace/trace_top.sv" \
+    > "$dir/build.log" 2>&1 || { tail -n 20 "$dir/build.log"; echo "trace-compare: $name does not build"; exit 1; }
+  (cd "$root" && "$dir/trace" +verilator+seed+1 +test=workload +period_ns=0.8888 +trace="$dir/lanes.trace" \
+    > "$dir/run.log" 2>&1) || true
+  grep -qx 'BENCH PASS' "$dir/run.log" || { tail -n 5 "$dir/run.log"; echo "trace-compare: $name fails the workload"; exit 1; }
+  test -s "$dir/lanes.trace" || { echo "trace-compare: $name wrote no trace"; exit 1; }
+}
+
+rm -rf "$work/release_tree"
+mkdir -p "$work/release_tree"
+git -C "$root" archive "$release" | tar -x -C "$work/release_tree"
+
+trace release "$work/release_tree"
+trace current "$root"
+
+words=$(wc -l < "$work/current/lanes.trace")
+if cmp -s "$work/release/lanes.trace" "$work/current/lanes.trace"; then
+  echo "trace-compare: $words cycles of lane words equal to release ${release%"${release#????????????}"}"
+else
+  diff "$work/release/lanes.trace" "$work/current/lanes.trace" | head -n 6
+  echo "trace-compare: lane traces differ from release $release"
+  exit 1
+fi

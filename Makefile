@@ -5,7 +5,7 @@
 include flow/flow.mk
 include tools/bench.mk
 
-.PHONY: help unit trace-compare signoff signoff-early ci
+.PHONY: help unit trace-compare signoff signoff-early ci picture
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -32,3 +32,10 @@ signoff: $(PLACED_DEF)
 
 ci:
 	.ci/run
+
+# Layout picture for the README, from the placed design (openroad draws it; laypnr draws none)
+.PHONY: picture
+picture: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) PNG=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > build/picture.log 2>&1
+	convert build/layout_full.png -resize 900x doc/images/layout.png

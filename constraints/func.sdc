@@ -65,9 +65,12 @@ set_max_delay -ignore_clock_latency 1066.8 -from $scan_inputs -to [get_clocks re
 set_false_path -hold -from $scan_inputs -to [get_clocks reg_clk]
 
 # Resets
-# The input delay only gives the reset pins a clock, for the tools that ask for one.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$port_edge 0 [get_ports reg_rst_n]
+# The input delay only gives the reset pins a clock, for the tools that ask for one. It is set against
+# the plain clock, not the mean arrival at the registers, because the maximum delay below alone bounds
+# these paths; against the built tree it would add the tree's latency to the reset's assertion path to
+# egress_ready.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # Both resets are asynchronous. Each pin reaches its synchronizer's clear pins and, through the test
 # select that is low here, the reset logic behind it. The paths are held to one core cycle and have
 # no hold relation, since the synchronizer releases the reset on its own clock.

@@ -1,0 +1,95 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench written from the specification, by each
+unit's own bench, and by a comparison of lane traces against the first verified release. The sign-off
+command runs the top-level testbench on the RTL and on netlists, measures coverage and draws mutants.
+
+Top-level testbench
+-------------------
+
+``tb/oberalp_tx_tb.sv`` drives the egress bus under the credit protocol and the register port, and its
+receiving model (``tb/oberalp_ref_pkg.sv``) recovers frames from the lane words. The model has its own
+serial RS(544,514) encoder, CRC-32, scrambler, transcoder and marker tables. Every run first checks the
+model against the known-answer codeword of the reference on the recursive RS encoder for 400 Gb/s
+Ethernet PCS (section 3.1) and against the scrambler's known answer in the specification.
+
+In every run the receiving model checks each codeword's parity, the marker codewords at the programmed
+spacing, descrambling and transcoding, every frame's bytes and FCS in order per port, the error blocks
+where they are expected, and a gap of at least 12 idle characters. Throughout a run it also checks that
+``lane_data`` is zero while ``lane_valid`` is low, that no output is unknown after reset, and that the
+lane-underrun flag stays clear.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - Sustained traffic on all six lanes, 50GbE and 100GbE mixed, frames of 60 to 1518 bytes (840 at
+       most on 50GbE, see below) with 77, 80, 81, 121, 161 and 201 among them, ports backlogged; prints
+       ``coded_gbps`` over three whole pacer windows and checks each port's rate against its line
+       rate. It is also the power workload.
+   * - ``latency``
+     - Short marker spacing; a frame offered at every cycle of one slot period, at every slot index, on
+       a 50GbE and a 100GbE port; prints ``first_symbol_cycles`` and ``first_symbol_worst_cycles``
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, then a register access and a beat in the first cycle after it
+   * - ``reg_reset``
+     - ``reg_rst_n`` alone in mid-traffic, an access in the first cycle after it, traffic unharmed
+   * - ``credits``
+     - Enable in the first cycle after reset, back-to-back 77-, 80- and 81-byte frames spending every
+       credit, disable and enable in mid-traffic in the documented order, a map change while idle
+   * - ``errors``
+     - ``egress_error``, beats to a disabled and an unused port, a credit overrun, a late beat
+   * - ``markers``
+     - Short marker spacing at both speeds, and a spacing written during traffic
+   * - ``stagger``
+     - Ports enabled at different times under three maps; 425 words in every 576 cycles, lane n equal to
+       lane 0 delayed by 96n cycles, no underrun
+   * - ``resume``
+     - A port disabled in mid-frame and enabled again resumes its codeword and ends the cut frame
+       with an error block
+   * - ``registers``
+     - Every register, reset values, write 1 to clear, counters and saturation, refused map write,
+       unused addresses
+   * - ``distances``
+     - Traffic patterns on 100GbE and mixed maps that put two slots of one port 2 to 6 cycles apart
+
+The runs take about 6 s together in the simulator that sign-off uses. ``make bench`` runs them all, and
+``make bench-poppy`` runs them in the four-state simulator.
+
+Unit benches
+------------
+
+``make unit`` runs four benches of the units' own authors: the encoder at 32 and 34 symbols against a
+serial encoder with all four state sources, the ingress side decoding every port's blocks back into
+frames over 30 seeds (including grants of one port one cycle apart), the calendar, transcoder and
+register port under every port map with staggered enables, and the reference model's self-test,
+which must fail on a flipped bit, a missing marker, a bad FCS and a short gap.
+
+Lane traces
+-----------
+
+``make trace-compare`` runs the sustained workload on the RTL of the first verified release (tag
+``first-verified-release``, recorded in ``tests/trace/first_verified_release``) and on the working tree,
+under the same testbench, and compares every lane word cycle by cycle. It was seen to fail on a copy
+whose calendar window had been widened, which still passes the testbench but moves the lane words.
+
+Gaps
+----
+
+- Distance 1 between two slots of one port, which selects the loops' own feedback, is not reached by
+  the top-level testbench. The calendar's staggered deadlines make it rare: it came up once in about
+  two million grants in a model of the calendar, and only after a disable at one particular cycle. The
+  encoder's bench, the ingress side's bench and the calendar's bench each reach it; the cover point in
+  the RTL stays at zero in the top-level runs. Design review item R1 is therefore only partly covered
+  by the top-level testbench.
+- On a 50GbE port the testbench keeps frames to 840 bytes, the port's 21 credits, so that it never
+  waits for credits in mid-frame; longer frames run on 100GbE ports only.
+- The testbench can't see the ring, so it checks credits plus the blocks not yet seen on the lane
+  with a margin; the exact check is the RTL's own assertion that the ring never overflows.
+- ``ERRORED_FRAMES`` saturation and the same-cycle cases of the interface document (a clear or a
+  disable in the cycle of an event) are not tested: the testbench can't place a register write on
+  a given core cycle.
+- A frame shorter than 60 bytes, which the interface forbids, stalls its port.

@@ -17,4 +17,4 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-T
   exit 1
 }
 ./obj/Vback_tb | tee run.log
-tail -1 run.log | grep -qx PASS
+grep -v '^- ' run.log | grep -v '^ *$' | tail -n 1 | grep -qx PASS

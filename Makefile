@@ -27,7 +27,7 @@ trace-compare:
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/oberalp_tx.toml --early $(PLACED_DEF)
 
-signoff: $(PLACED_DEF)
+signoff: final
 	signoff run signoff/oberalp_tx.toml
 
 ci:

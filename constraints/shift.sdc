@@ -55,3 +55,9 @@ set_false_path -hold -from $request_registers -to [get_clocks clk]
 set acknowledge_registers [get_cells {u_register_file.acknowledge* u_register_file.read_data*}]
 set_max_delay -ignore_clock_latency 888.8 -from $acknowledge_registers -to [get_clocks reg_clk]
 set_false_path -hold -from $acknowledge_registers -to [get_clocks reg_clk]
+
+# Resets
+# In shift the resets come straight from their pins, and the tester holds both released while it
+# clocks; it moves them only with the clocks stopped. The pins therefore have no hold or removal
+# relation to either clock in this mode.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -61,3 +61,26 @@ export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The tree builder's own options are the tool's (CTS_ARGS, tools/tools.mk). Timing is repaired in
+# cts_repair.tcl, once the SDC has been read again against the built tree.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNCTIONAL_SDC         = $(SDC_FILE)
+
+# Timing repair, after the tree and on the global routes
+# Hold keeps 10 ps in hand at both corners against the step from estimated to extracted wires. Slew
+# is repaired to a tenth under the limits. On the extracted routes of one run, sign-off found a hold
+# buffer's output 9% over the limit of 0.32 ns, where the repair on the global routes had seen none.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export SLEW_MARGIN        = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+# Repair after detailed routing is the router's own step (POST_DETAIL_ROUTE_TCL, tools/tools.mk).
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

@@ -1,4 +1,4 @@
-# Synthesis and the layout flow through placement. A stage runs again when the content of its
+# Synthesis and the layout flow to the final GDS. A stage runs again when the content of its
 # inputs changes: each stage depends on a stamp that holds its inputs' hashes and is rewritten only
 # when they differ.
 
@@ -6,7 +6,8 @@ OBERALP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(OBERALP_ROOT)/tools/tools.mk
 
 FLOW_CONFIG  := $(OBERALP_ROOT)/flow/config.mk
-FLOW_BUILD   := $(OBERALP_ROOT)/build/flow
+FLOW_BUILD   ?= $(OBERALP_ROOT)/build/flow
+export WORK_HOME := $(FLOW_BUILD)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/oberalp_tx/base
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 FLOW_SDC     ?= $(OBERALP_ROOT)/constraints/func.sdc
@@ -17,6 +18,12 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/oberalp_tx.v
 FLOORPLAN_DB  := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_DEF    := $(FLOW_BUILD)/place/placed.def
 PLACED_NETLIST := $(FLOW_BUILD)/place/placed.v
+CTS_DB          := $(FLOW_RESULTS)/4_cts.odb
+GLOBAL_ROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_DB       := $(FLOW_RESULTS)/5_2_route.odb
+FINAL_DEF       := $(FLOW_BUILD)/final/oberalp_tx.def
+FINAL_GDS       := $(FLOW_BUILD)/final/oberalp_tx.gds
+FINAL_NETLIST   := $(FLOW_BUILD)/final/oberalp_tx.v
 
 # $(call stamp,STAMP,FILES,WORDS)
 define stamp
@@ -25,11 +32,16 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-.PHONY: synth synth-units floorplan place equivalence check-flow check-floorplan test-check-floorplan FORCE
+.PHONY: synth synth-units floorplan place cts grt route final equivalence check-flow check-floorplan \
+  test-check-floorplan check-layout test-check-layout FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DEF)
+cts: $(CTS_DB)
+grt: $(GLOBAL_ROUTE_DB)
+route: $(ROUTED_DB)
+final: $(FINAL_GDS)
 equivalence: $(FLOW_BUILD)/equivalence/passed
 
 # Synthesis
@@ -80,6 +92,43 @@ $(PLACED_DEF): $(FLOW_STAMPS)/place
 	cp $(FLOW_RESULTS)/3_place.odb.v $(PLACED_NETLIST)
 	cp $(FLOW_RESULTS)/3_place.odb.def $@
 
+# Clock tree: register files off the clock nets, one tree for each clock, register files onto the
+# leaves, port budgets from the built tree, setup and hold repair at both corners
+CTS_INPUTS = $(FLOW_STAMPS)/place $(addprefix $(OBERALP_ROOT)/flow/,cts.tcl cts_repair.tcl)
+
+$(FLOW_STAMPS)/cts: FORCE | $(PLACED_DEF)
+	$(call stamp,$@,$(CTS_INPUTS),$(TOOL_VERSIONS) $(CTS_ARGS))
+
+$(CTS_DB): $(FLOW_STAMPS)/cts
+	$(call FLOW,do-cts)
+
+# Global route, with repair on its parasitics and antenna repair; overflow stops it
+$(FLOW_STAMPS)/grt: FORCE | $(CTS_DB)
+	$(call stamp,$@,$(FLOW_STAMPS)/cts $(OBERALP_ROOT)/flow/route.tcl,$(TOOL_VERSIONS))
+
+$(GLOBAL_ROUTE_DB): $(FLOW_STAMPS)/grt
+	$(call FLOW,do-5_1_grt)
+
+# Detailed route, then repair on its extracted parasitics
+$(FLOW_STAMPS)/route: FORCE | $(GLOBAL_ROUTE_DB)
+	$(call stamp,$@,$(FLOW_STAMPS)/grt $(POST_DETAIL_ROUTE_TCL),$(TOOL_VERSIONS))
+
+$(ROUTED_DB): $(FLOW_STAMPS)/route
+	$(call FLOW,do-5_2_route)
+
+# Fill cells, extraction and the final database, DEF and netlist, then the merged GDS
+FINAL_INPUTS = $(FLOW_STAMPS)/route $(OBERALP_ROOT)/flow/final.tcl
+
+$(FLOW_STAMPS)/final: FORCE | $(ROUTED_DB)
+	$(call stamp,$@,$(FINAL_INPUTS),$(TOOL_VERSIONS))
+
+$(FINAL_GDS): $(FLOW_STAMPS)/final
+	$(call FLOW,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	mkdir -p $(dir $@)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
 # Equivalence of the placed netlist with the RTL
 $(FLOW_STAMPS)/equivalence: $(PLACED_DEF) FORCE
 	$(call stamp,$@,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_SOURCES) $(EQUIVALENCE_SCRIPTS),$(TOOL_VERSIONS))
@@ -111,3 +160,23 @@ test-check-floorplan: $(PLACED_DEF)
 	  grep -Eq "$$line" $(FLOW_BUILD)/floorplan_faults.log || { echo "not reported: $$line"; exit 1; }; \
 	done < $(FAULT_CASE).expected
 	@echo "check_floorplan failed on every planted fault"
+
+# Checks of the layout that sign-off does not make: SLVT share, utilization, insertion delay and
+# skew at the port registers. LAYOUT_STAGE names the database, the final one by default.
+LAYOUT_STAGE ?= 6_final
+
+check-layout: $(FINAL_GDS)
+	LAYOUT_STAGE=$(LAYOUT_STAGE) \
+	  $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout)
+
+# The layout check must fail on the planted faults of tests/cases, with each expected line.
+LAYOUT_FAULT_CASE := $(OBERALP_ROOT)/tests/cases/layout_faults
+
+test-check-layout: $(CTS_DB)
+	if $(call FLOW,run RUN_SCRIPT=$(LAYOUT_FAULT_CASE).tcl RUN_LOG_NAME_STEM=layout_faults) \
+	  > $(FLOW_BUILD)/layout_faults.log 2>&1; then \
+	  echo "check_layout passed a design with planted faults"; exit 1; fi
+	while read -r line; do \
+	  grep -Eq "$$line" $(FLOW_BUILD)/layout_faults.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(LAYOUT_FAULT_CASE).expected
+	@echo "check_layout failed on every planted fault"

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/oberalp_tx.v"
-def = "build/flow/place/placed.def"
+def = "build/flow/final/oberalp_tx.def"
 gds = "build/flow/final/oberalp_tx.gds"
 
 [[mode]]

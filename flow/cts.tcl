@@ -1,0 +1,59 @@
+# Before the clock tree: register-file clock pins off the tree, clock wires estimated on M5
+
+set block [ord::get_db_block]
+
+# The clock port that a net comes from, through buffers and inverters; empty for any other source
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {clk reg_clk}} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Register-file clock pins
+# The tree builder would give the register files a tree of their own and balance it coarsely against
+# the registers. Their clock pins are taken off the clock net here and hung on the register tree's
+# leaves once it stands (cts_repair.tcl).
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[clock_port $net] eq ""} {
+      continue
+    }
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+if {![llength $::macro_clock_pins]} {
+  error "cts: no register-file clock pin found"
+}
+puts "cts: [llength $::macro_clock_pins] register-file clock pins taken off the clock nets"
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um. They are routed on M4 and above, at about 20, so
+# the estimate takes M5's values.
+set_wire_rc -clock -layer M5

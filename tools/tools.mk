@@ -20,9 +20,20 @@ SYNTHESIZE = $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/s
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=8 $(1)
 
+# Clock tree builder: gated branches balanced with the free ones, and skew held to 30 ps, under the
+# sign-off's bound on the port registers' spread. Without -max_skew the builder spends skew on timing.
+export CTS_ARGS := -sink_clustering_enable -balance_levels -repair_clock_nets -max_skew 30
+
+# Repair on the extracted routes, the router's own step after detailed routing
+export POST_DETAIL_ROUTE_TCL := $(TOOLS_DIR)/routed_repair.tcl
+
 # Equivalence of the last netlist of the flow with the RTL, through the synthesized netlist:
 # $(call EQUIVALENCE,SOURCE_LIST,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,DIR)
 EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $(4) $(5)
+
+# The equivalence step under the checker's own name
+.PHONY: eqcheck
+eqcheck: equivalence
 
 # The equivalence step under the checker's own name
 .PHONY: eqcheck

@@ -26,15 +26,16 @@ lane-underrun flag stays clear.
    * - Run
      - What it does
    * - ``workload``
-     - Sustained traffic on all six lanes, 50GbE and 100GbE mixed, frames of 60 to 1518 bytes (840 at
-       most on 50GbE, see below) with 77, 80, 81, 121, 161 and 201 among them, ports backlogged; prints
-       ``coded_gbps`` over three whole pacer windows and checks each port's rate against its line
-       rate. It is also the power workload.
+     - Sustained traffic on all six lanes, 50GbE and 100GbE mixed, frames of 60 to 1518 bytes with 77,
+       80, 81, 121, 161 and 201 among them, ports backlogged; frames longer than a 50GbE port's credits
+       wait for credits in mid-frame (at least four must); prints ``coded_gbps`` over three whole pacer
+       windows and checks each port's rate against its line rate. It is also the power workload.
    * - ``latency``
      - Short marker spacing; a frame offered at every cycle of one slot period, at every slot index, on
        a 50GbE and a 100GbE port; prints ``first_symbol_cycles`` and ``first_symbol_worst_cycles``
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic, then a register access and a beat in the first cycle after it
+     - ``rst_n`` alone in mid-traffic, then a register access and a beat in the first cycle after it;
+       a request whose fields change after its acknowledge while the core is reset
    * - ``reg_reset``
      - ``reg_rst_n`` alone in mid-traffic, an access in the first cycle after it, traffic unharmed
    * - ``credits``
@@ -54,9 +55,10 @@ lane-underrun flag stays clear.
      - Every register, reset values, write 1 to clear, counters and saturation, refused map write,
        unused addresses
    * - ``distances``
-     - Traffic patterns on 100GbE and mixed maps that put two slots of one port 2 to 6 cycles apart
+     - Traffic patterns on 100GbE and mixed maps that put two slots of one port 1 to 6 cycles apart,
+       with ports leaving and rejoining and a disable swept over 144 moments of one pacer window
 
-The runs take about 6 s together in the simulator that sign-off uses. ``make bench`` runs them all, and
+The runs take about 10 s together in the simulator that sign-off uses. ``make bench`` runs them all, and
 ``make bench-poppy`` runs them in the four-state simulator.
 
 Unit benches
@@ -79,17 +81,45 @@ whose calendar window had been widened, which still passes the testbench but mov
 Gaps
 ----
 
-- Distance 1 between two slots of one port, which selects the loops' own feedback, is not reached by
-  the top-level testbench. The calendar's staggered deadlines make it rare: it came up once in about
-  two million grants in a model of the calendar, and only after a disable at one particular cycle. The
-  encoder's bench, the ingress side's bench and the calendar's bench each reach it; the cover point in
-  the RTL stays at zero in the top-level runs. Design review item R1 is therefore only partly covered
-  by the top-level testbench.
-- On a 50GbE port the testbench keeps frames to 840 bytes, the port's 21 credits, so that it never
-  waits for credits in mid-frame; longer frames run on 100GbE ports only.
+- Distance 1 between two slots of one port, which selects the loops' own feedback, is rare under the
+  calendar's staggered deadlines. The distances run reaches it around disables at particular moments:
+  a probe in a scratch copy of the RTL counted six such grants in that run. The testbench itself can't
+  see grants, so it judges those slots only by the codewords that the receiving model checks.
+- The distances run's scenarios depend on cycle timing, so an unrelated change to the testbench can
+  lose the distance-1 grants and the calendar ordering case that catches mutant 28.
 - The testbench can't see the ring, so it checks credits plus the blocks not yet seen on the lane
   with a margin; the exact check is the RTL's own assertion that the ring never overflows.
 - ``ERRORED_FRAMES`` saturation and the same-cycle cases of the interface document (a clear or a
   disable in the cycle of an event) are not tested: the testbench can't place a register write on
   a given core cycle.
 - A frame shorter than 60 bytes, which the interface forbids, stalls its port.
+
+Mutants
+-------
+
+The sign-off draw at commit 4930e3a caught 29 of 30 mutants over all modules and 16 of 20 in control
+logic. Better tests then caught two survivors (28 by a calendar ordering case in ``distances``, 103 by a
+request whose fields change while the core is reset), so the testbench now catches 30 of 30 and 17 of
+20. Three survive, and each is listed here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - 94
+     - ``frame_stage.sv``: bit 0 of the port stuck at 0 where a cut flag is forwarded to a grant one cycle
+       later
+     - The forwarded value is read only when one port is granted in two consecutive cycles. Only a
+       50GbE port can have an odd number, and a 50GbE grant lifts that port out of the calendar's window
+       for the next cycle, so bit 0 is always 0 when the value is read.
+   * - 104
+     - ``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0
+     - Inverted for all six ports the change is caught; for port 2 alone it made a grant late in 5 of 72
+       runs of a model of the calendar, and no stimulus for it was found.
+   * - 110
+     - ``slot_calendar.sv``: one pair-order comparison inverted
+     - The wrong order bit is written only in the cycle after 50GbE port 4 wins, and would be read only if
+       port 4 were back in its window one cycle later, which would already be an underrun; the next
+       cycle overwrites it.

@@ -78,11 +78,16 @@ reason = "read word held from before the acknowledge rises until the request fal
 
 [[crossing]]
 scheme = "static"
-from = ["scan_en", "scan_in"]
+from = ["scan_en"]
 modes = ["func"]
-reason = "scan enable and scan inputs are held in functional mode"
+reason = "scan enable is held low in functional mode"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch between the reg_clk and clk parts of one scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the registers are word-addressed, and no register field takes write-data bit 16 or bits 19 to 31"

@@ -1,0 +1,130 @@
+Runs
+====
+
+One row for each run of the layout flow or sign-off that decided something. Slack is at the slow corner
+(setup) and the worse of both corners (hold), in ps; TNS in ps; overflow in tracks of global routing;
+DRC in router violations; area is standard-cell area from synthesis unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - First synthesis
+     - first integration
+     - synthesis
+     - -858 (estimate)
+     -
+     -
+     -
+     -
+     - 102,291, 18,529 um2
+     - ``2026-12-20-first-synthesis.rst``
+   * - Trial placement, FAx1 allowed
+     - first integration
+     - placement
+     - -150 (loop)
+     - -156,000
+     -
+     -
+     -
+     -
+     - ``2026-12-20-trial-placement.rst``
+   * - Trial placement, FAx1 barred
+     - first integration
+     - placement
+     - -54 (loop)
+     - -91,000
+     -
+     -
+     -
+     -
+     - ``2026-12-20-trial-placement.rst``
+   * - Placement after the frame-stage rewrite
+     - snapshot before a0f478c
+     - placement
+     - -6.5
+     - -6.5
+     -
+     -
+     -
+     - 108,043, 19,382 um2
+     - ``2026-12-20-trial-placement.rst``
+   * - Clock tree and repair
+     - c21697c
+     - clock tree
+     - -53.6
+     - -53.6
+     - +10.0
+     -
+     -
+     - 107,682
+     - ``2026-12-20-clock-tree.rst``
+   * - First route
+     - c21697c
+     - detailed route
+     -
+     -
+     -
+     - 376
+     - 686
+     -
+     - ``2026-12-20-first-route.rst``
+   * - Second route
+     - c21697c
+     - GDS
+     - -2.5 (sign-off -10.5)
+     - -2.5
+     - +8.7 (sign-off +6.8)
+     - 4
+     - 0
+     - 124,012 placed cells, 51.3% of the core
+     - ``2026-12-20-first-route.rst``
+   * - Slew margin
+     - c21697c
+     - GDS
+     - sign-off -14.9
+     -
+     - sign-off +4.0
+     - 2
+     - 0
+     -
+     - ``2026-12-20-routed-signoff.rst``
+   * - Repair on the extracted routes
+     - c21697c
+     - GDS
+     - sign-off +26.0
+     - 0
+     - sign-off +15.3
+     - 2
+     - 0
+     -
+     - ``2026-12-20-routed-signoff.rst``
+   * - Whole flow, reset delays against the plain clock
+     - c21697c, constraints 58d97fd
+     - GDS
+     - +13.3 routed, sign-off +21.2
+     - 0
+     - +15.0, sign-off +15.1
+     - 6
+     - 0
+     - 125,020 placed cells, 51.5% of the core, SLVT 1.5%
+     - ``2026-12-20-routed-signoff.rst``
+   * - CI placement
+     - 58d97fd
+     - placement
+     - -88.1 (before timing repair)
+     - -3,619
+     - +1.3
+     -
+     -
+     - 118,778 placed cells, 49.9% of the core
+     - ``2026-12-20-ci-placement.rst``

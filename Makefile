@@ -33,7 +33,7 @@ signoff: final
 ci:
 	.ci/run
 
-# Layout picture for the README, from the placed design (openroad draws it; laypnr draws none)
+# Layout picture for the README, from the placed design, drawn by OpenROAD
 .PHONY: picture
 picture: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) PNG=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \

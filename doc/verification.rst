@@ -58,8 +58,8 @@ lane-underrun flag stays clear.
      - Traffic patterns on 100GbE and mixed maps that put two slots of one port 1 to 6 cycles apart,
        with ports leaving and rejoining and a disable swept over 144 moments of one pacer window
 
-The runs take about 10 s together in the simulator that sign-off uses. ``make bench`` runs them all, and
-``make bench-poppy`` runs them in the four-state simulator.
+The runs take about 10 s together in the simulator that sign-off uses. ``make bench`` runs them all, and the
+simulator's make include in ``tools/`` also runs them in the four-state simulator.
 
 Unit benches
 ------------

@@ -30,7 +30,7 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # clk: every port but the register port, 4 ns each way for the tester
 set core_edge [at_mean_arrival clk]
-set core_inputs [get_ports {egress_valid egress_data* egress_port* egress_sop egress_eop egress_empty* egress_error scan_in* rst_n}]
+set core_inputs [get_ports {egress_valid egress_data* egress_port* egress_sop egress_eop egress_empty* egress_error scan_in*}]
 set core_outputs [get_ports {egress_ready egress_credit_valid egress_credit_port* lane_valid* lane_data* scan_out*}]
 set_input_delay {*}$core_edge -max 4000 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
@@ -39,7 +39,7 @@ set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # reg_clk: register port, 4 ns each way for the tester
 set port_edge [at_mean_arrival reg_clk]
-set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n}]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$port_edge -max 4000 $register_inputs
 set_input_delay {*}$port_edge -min 0 $register_inputs
@@ -58,6 +58,10 @@ set_false_path -hold -from $acknowledge_registers -to [get_clocks reg_clk]
 
 # Resets
 # In shift the resets come straight from their pins, and the tester holds both released while it
-# clocks; it moves them only with the clocks stopped. The pins therefore have no hold or removal
-# relation to either clock in this mode.
+# clocks; it moves them only with the clocks stopped. The pins are asynchronous here, so each path is
+# held to the tester's 4 ns and has no hold or removal relation to either clock. The input delay only
+# gives the pins a clock.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -128,3 +128,13 @@ DRC in router violations; area is standard-cell area from synthesis unless the r
      -
      - 118,778 placed cells, 49.9% of the core
      - ``2026-12-20-ci-placement.rst``
+   * - First whole sign-off
+     - c21697c, flow 38d1530
+     - sign-off
+     - +21.2 (all slack items met)
+     - 0
+     - +15.1
+     -
+     -
+     - IR 6.83%, crossings, rtl and structure fail
+     - ``2026-12-20-first-signoff.rst``

@@ -27,8 +27,10 @@ items; nothing in it was waived.
        delay already times (now taken out)
    * - rtl
      - fail: residue-bank register files 5 and 6 are only in the final netlist
+   * - routing
+     - pass
    * - ir
-     - fail: VDD drops 6.83% against 3%
+     - fail: VDD drops 6.83% and VSS 5.52% against 3%, worst at the context banks
    * - constrained (in the early run of the same constraints)
      - fail: shift mode's reset pins timed for setup with hold cut, since fixed in ``shift.sdc``
 
@@ -46,4 +48,4 @@ The IR figure is the drop from the block's M8 strap pins at the typical corner's
 register files' power taken from the specification. The grid's straps were set for routing, not yet
 for drop.
 
-DRC and the routing check had not finished when this record was written.
+DRC had not finished when this record was written.

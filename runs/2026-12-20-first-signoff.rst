@@ -27,8 +27,8 @@ items; nothing in it was waived.
        delay already times (now taken out)
    * - rtl
      - fail: residue-bank register files 5 and 6 are only in the final netlist
-   * - routing
-     - pass
+   * - routing, drc
+     - pass, no router or DRC marker
    * - ir
      - fail: VDD drops 6.83% and VSS 5.52% against 3%, worst at the context banks
    * - constrained (in the early run of the same constraints)
@@ -48,4 +48,5 @@ The IR figure is the drop from the block's M8 strap pins at the typical corner's
 register files' power taken from the specification. The grid's straps were set for routing, not yet
 for drop.
 
-DRC had not finished when this record was written.
+The timing constraint checks (sdc, constrained, exceptions, clocks) had not finished when this record
+was written; the early run of the later constraints passed sdc, constrained and exceptions.

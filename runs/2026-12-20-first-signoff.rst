@@ -48,5 +48,12 @@ The IR figure is the drop from the block's M8 strap pins at the typical corner's
 register files' power taken from the specification. The grid's straps were set for routing, not yet
 for drop.
 
-The timing constraint checks (sdc, constrained, exceptions, clocks) had not finished when this record
-was written; the early run of the later constraints passed sdc, constrained and exceptions.
+The sdc and exceptions checks passed. The constrained check failed on the shift mode's reset pins, as
+the early run did, which the later constraints fix. The clocks check failed twice: the clock-pin slew
+at the typical corner reached 96 ps against 60 on 446 of 18,318 pins (worst at
+``u_frame_stage.holdover``), and 130 of 18,251 port registers lay up to 50.6 ps from the mean arrival
+against 44.4 ps (worst at ``u_rs_encoder.remainder``). Both point at the clock tree's leaves, whose load
+and skew the builder held on its own estimate, not on the routed wires::
+
+    fail port_skew/func/SS/clk: 0.050563 ns (at most 0.04444), u_rs_encoder.remainder[947]/CLK at 0.3678, mean 0.3172
+    fail slew/func/TT: 96.106 ps (at most 60), u_frame_stage.holdover[949]/CLK; 446 of 18318 pins over

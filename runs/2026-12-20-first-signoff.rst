@@ -57,3 +57,7 @@ and skew the builder held on its own estimate, not on the routed wires::
 
     fail port_skew/func/SS/clk: 0.050563 ns (at most 0.04444), u_rs_encoder.remainder[947]/CLK at 0.3678, mean 0.3172
     fail slew/func/TT: 96.106 ps (at most 60), u_frame_stage.holdover[949]/CLK; 446 of 18318 pins over
+
+The run ended ``SIGNOFF FAIL``: 22 checks passed, and rtl, structure, crossings, ir, clocks,
+constrained and record failed (record because no ``runs/signoff.csv`` exists yet; the run was not made
+with ``--record``). Frozen, antenna, rebuilt, levels and faults had nothing to judge.

@@ -489,6 +489,9 @@ the wait through the slot without new blocks and, in a marker codeword, the mark
    * - Total
      - 12.8
 
+The testbench measures 14 cycles at the worst slot index, slot 1 of a 50GbE port, where the budget's
+rough terms meet the start position and the calendar's grant window; the limit holds with no margin.
+
 Floorplan
 ---------
 

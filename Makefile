@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include tools/bench.mk
+include tools/netlist_checks.mk
 
 .PHONY: help unit trace-compare signoff signoff-early ci picture
 
@@ -13,7 +14,9 @@ help:
 	@echo "make trace-compare    lane traces of the sustained workload against the first verified release"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
 	@echo "make signoff-early    early sign-off on the placed design"
-	@echo "make signoff          the whole sign-off run"
+	@echo "make signoff          the layout to GDS, the whole sign-off run and the project's own checks"
+	@echo "make check-layout | scan-check | reset-check   the project's own checks of the final layout"
+	@echo "make test-check-layout | test-scan-check | test-reset-check   the same checks on planted faults"
 
 unit:
 	tests/unit/run_rs_encoder.sh
@@ -27,8 +30,17 @@ trace-compare:
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/oberalp_tx.toml --early $(PLACED_DEF)
 
+# Sign-off, then the checks that it does not make. Every step runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run signoff/oberalp_tx.toml
+	@status=0; \
+	signoff run signoff/oberalp_tx.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory scan-check || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	exit $$status
 
 ci:
 	.ci/run

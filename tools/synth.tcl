@@ -14,6 +14,7 @@ foreach group {AO INVBUF OA SIMPLE} {
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+read_liberty [glob $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_*.lib.gz]
 read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_32x46.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -24,8 +25,9 @@ read_lef $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_32x46.le
 # fold, they made the loop's placed path about 100 ps longer than XOR2 trees did. Every flop must
 # have a scan twin (SDFH), so DFFHQx4 and the falling-edge flops stay out; scan flops and clock gates
 # come only from the layout's scan swap and the RTL's own wrappers, and latches only from the scan
-# stitch. RVT buffers and inverters are read for the port drivers alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}
+# stitch. RVT buffers and inverters are read for the port drivers alone, and RVT AND-OR cells for the
+# reset synchronizers' test bypass, which the RTL places.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* BUF*_ASAP7_75t_R INV*_ASAP7_75t_R AO*_ASAP7_75t_R}
 
 # Sources
 set sources [split [string trim [read [open $source_list]]]]

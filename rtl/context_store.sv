@@ -75,6 +75,7 @@ module context_store #(
   logic [BANK_BITS-1:0]    residue_read_data;
   logic [BANK_BITS-1:0]    residue_write_data;
   logic [BANK_BITS-RESIDUE_BITS-1:0] residue_unused;
+  logic [RESIDUE_BITS-1:0] residue_context_read;
 
   assign residue_continues = stage_valid[3] & ~stage_first[3];
   for (genvar d = 1; d <= 3; d++) begin : residue_distance
@@ -87,11 +88,20 @@ module context_store #(
     residue_select_context <= residue_continues & ~|residue_near;
     residue_state_delayed <= residue_state;
     residue_bypass <= residue_near[2] ? residue_state : residue_state_delayed;
-    residue_context <= residue_read_data[RESIDUE_BITS-1:0];
+    residue_context <= residue_context_read;
   end
 
-  assign residue_write_data = BANK_BITS'(residue_state);
-  assign residue_unused = residue_read_data[BANK_BITS-1:RESIDUE_BITS];
+  // Residue bit i lies in bank i mod 7, so that every bank holds a share of the word
+  for (genvar i = 0; i < BANK_BITS; i++) begin : residue_spread
+    localparam int BANK_BIT = 46 * (i % 7) + i / 7;
+    if (i < RESIDUE_BITS) begin : used
+      assign residue_write_data[BANK_BIT] = residue_state[i];
+      assign residue_context_read[i] = residue_read_data[BANK_BIT];
+    end else begin : unused
+      assign residue_write_data[BANK_BIT] = 1'b0;
+      assign residue_unused[i - RESIDUE_BITS] = residue_read_data[BANK_BIT];
+    end
+  end
 
   for (genvar m = 0; m < 7; m++) begin : residue_bank
     sram_2p_32x46 memory (

@@ -19,7 +19,15 @@ module reset_sync (
     end
   end
 
-  // In test mode the reset pin drives the core directly, so that scan patterns control it
-  assign synced_n = test_mode ? reset_n : second;
+  // Test mode takes the reset pin past the synchronizer, so that scan patterns control it. Since the
+  // pin clears second at once, second OR (test_mode AND pin) is the pin in test mode and second
+  // otherwise. A kit cell holds that gate apart, because synthesis would otherwise merge the raw pin
+  // into the reset logic behind it, where the functional mode's crossing must see only second.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n),
+    .B  (second),
+    .Y  (synced_n)
+  );
 
 endmodule

@@ -8,7 +8,8 @@ release=$(sed -n 's/^commit *//p' "$root/tests/trace/first_verified_release")
 test -n "$release" || { echo "trace-compare: no release commit recorded"; exit 1; }
 
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 
 # Both designs run under the working tree's testbench, so the stimulus is the same
 trace() {

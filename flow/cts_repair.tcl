@@ -40,30 +40,56 @@ proc clock_leaves {root} {
 }
 
 # Register files on the register tree
-# Each clock pin of a register file joins the nearest leaf of the tree that its clock net became, so
-# that the register files are clocked with the registers that feed them and read them.
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
+# A register file's two clock pins load a leaf like eighty flops, which slows that leaf's edge and
+# makes its flops late. So each register file gets a clock buffer of its own, driven from the net
+# that drives the nearest leaf buffer, at the depth of the leaves that clock the registers beside it.
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set register_files [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
+set index 0
+foreach inst_name $register_files {
   set inst [$block findInst $inst_name]
+  set pins [lsearch -all -inline -exact -index 0 $::macro_clock_pins $inst_name]
+  set net_name [lindex $pins 0 2]
   set root [$block findNet $net_name]
   if {$root eq "NULL"} {
-    error "cts_repair: clock net $net_name of $inst_name/$pin_name is gone"
+    error "cts_repair: clock net $net_name of $inst_name is gone"
   }
   set leaves [clock_leaves $root]
   if {![llength $leaves]} {
     error "cts_repair: the tree of $net_name has no leaf with registers"
   }
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [[$inst findITerm [lindex $pins 0 1]] getAvgXY] found pin_x pin_y
   set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
     lassign $leaf net x y
     list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net
-  }]] 0]
-  lassign $nearest distance net
-  $iterm connect $net
-  puts [format "cts_repair: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$net getName] \
-    [expr {double($distance) / $micron}]]
+  }]] 0 1]
+  set leaf_driver ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  # Below an inverting leaf driver the buffer hangs on the leaf itself, a buffer's delay later
+  set parent $nearest
+  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set parent [[$leaf_driver findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_regfile_$index"]
+  incr index
+  set clock_net [odb::dbNet_create $block "clknet_[$buffer getName]"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 1]] connect $clock_net
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_repair: %s on %s, driven from %s" $inst_name [$buffer getName] [$parent getName]]
 }
+global_connect
+detailed_placement
 
 # Port budgets
 # Input and output delays count from the mean clock arrival at the registers, which exists only now.

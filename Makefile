@@ -45,9 +45,9 @@ signoff: final
 ci:
 	.ci/run
 
-# Layout picture for the README, from the placed design, drawn by OpenROAD
+# Layout picture for the README, from the routed design, drawn by OpenROAD
 .PHONY: picture
-picture: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) PNG=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
+picture: $(FINAL_GDS)
+	DEF=$(FINAL_DEF) PNG=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > build/picture.log 2>&1
 	convert build/layout_full.png -resize 900x doc/images/layout.png

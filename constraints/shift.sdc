@@ -65,3 +65,6 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# A reset pin also reaches egress_ready and reg_ack through the reset logic. The tester strobes those
+# outputs a shift period after it moves the reset, so the path has 4 ns beside the output's own 4 ns.
+set_max_delay -ignore_clock_latency 8000 -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]

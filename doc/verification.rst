@@ -78,6 +78,29 @@ Lane traces
 under the same testbench, and compares every lane word cycle by cycle. It was seen to fail on a copy
 whose calendar window had been widened, which still passes the testbench but moves the lane words.
 
+Netlist checks
+--------------
+
+Two checks run on the final netlist with the kit's cell models, since sign-off makes neither.
+``make scan-check`` traces every scan chain in the netlist from ``scan_in`` to ``scan_out`` (length and
+inversion parity, and no flop left off a chain), then holds ``scan_mode`` and ``scan_en`` high, clocks
+both clocks at the shift period and shifts a random sequence longer than the longest chain through all
+sixteen chains at once, comparing each ``scan_out`` bit with the input delayed by its chain.
+``make reset-check`` starts every flop unknown, asserts both resets with both clocks running, releases
+them and idles for 2,000 core cycles in functional mode. From a few cycles after release on, none of
+``egress_ready``, ``egress_credit_valid``, ``egress_credit_port``, ``lane_valid`` and ``reg_ack`` may be
+unknown. The data outputs (``lane_data``, ``reg_rdata``) count only beside their valid or acknowledge,
+so they are reported but not judged.
+
+Both simulations run without timing, so shift-mode hold between the two clock trees and the lockup
+latch's timing are left to static timing; the latch is checked as structure only. The L and SL cells
+simulate with the R models, the only ones the kit has. The reset check drives every input to a known
+value and covers only the idle block after reset.
+
+Each check was seen to fail on planted faults (``make test-scan-check`` and ``make test-reset-check``,
+with cases in ``tests/cases/``): an open and two swapped chain links, scan enables tied low, and two
+control registers without a reset term.
+
 Gaps
 ----
 

@@ -8,10 +8,17 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(DEF)
 
-# The picture leaves out the power grid, so that cells and macros show
+# The picture leaves out the power grid and its M8 pins, so that cells, macros and wires show
 foreach net [[ord::get_db_block] getNets] {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
   }
 }
 save_image -width 3000 $::env(PNG)

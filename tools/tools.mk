@@ -34,7 +34,3 @@ EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $
 # The equivalence step under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
-
-# The equivalence step under the checker's own name
-.PHONY: eqcheck
-eqcheck: equivalence

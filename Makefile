@@ -6,7 +6,7 @@ include flow/flow.mk
 include tools/bench.mk
 include tools/netlist_checks.mk
 
-.PHONY: help unit trace-compare signoff signoff-early ci picture
+.PHONY: help unit trace-compare signoff signoff-early ci picture handoff
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -17,6 +17,7 @@ help:
 	@echo "make signoff          the layout to GDS, the whole sign-off run and the project's own checks"
 	@echo "make check-layout | scan-check | reset-check   the project's own checks of the final layout"
 	@echo "make test-check-layout | test-scan-check | test-reset-check   the same checks on planted faults"
+	@echo "make handoff          GDS, LEF, Liberty for both corners, netlist, SPEF and SDC in build/handoff"
 
 unit:
 	tests/unit/run_rs_encoder.sh
@@ -44,6 +45,25 @@ signoff: final
 
 ci:
 	.ci/run
+
+# Hand-off views of the final layout
+# The timing views come from the final constraints without their driving cells, which would count the
+# clock port's driver into every arc, one corner to a session.
+HANDOFF_DIR := $(CURDIR)/build/handoff
+
+handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^set_driving_cell/d' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) $(call FLOW,run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner) > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_DIR)/
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/oberalp_tx.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # Layout picture for the README, from the routed design, drawn by OpenROAD
 .PHONY: picture

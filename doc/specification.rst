@@ -333,7 +333,8 @@ bypass. Zero is the source at codeword start. A port that starts, after reset or
 was idle, starts at slot 0, so contexts need no valid bits. The marker count is kept in the calendar's
 flops, not in the residue bank as the plan had it, because the calendar needs the marker flag at the
 grant to tell the frame stage how many blocks to make. The residue therefore uses 209 of the residue
-bank's 322 bits, five of its seven macros.
+bank's 322 bits. Bit i of the residue lies in macro i mod 7, so that each of the seven macros holds 29
+or 30 used bits and none is left without a function.
 
 The parity loop
 ~~~~~~~~~~~~~~~
@@ -445,7 +446,15 @@ Resets and clocks
 
 Both resets are asserted asynchronously and released through a synchronizer in their own domain. Core
 logic takes a synchronous reset from the synchronized ``rst_n``, so every flop but the synchronizers
-has a scan twin.
+has a scan twin. With ``scan_mode`` high the reset pins pass the synchronizers, so that the tester
+controls the resets. That bypass is one AND-OR cell placed in the RTL (the synchronizer's output OR
+``scan_mode`` AND the pin), which equals the pin in test mode because the pin clears the synchronizer
+at once. As a cell of its own it keeps synthesis from merging the raw pin into the reset logic behind
+it.
+
+One clock tree serves ``clk`` from its south entry, and ``reg_clk`` has its own. The register files'
+clock pins load a leaf as much as some eighty flops, so each register file has a clock buffer of its
+own, driven from the net above the nearest leaf buffer.
 
 - ``rst_n`` alone returns the core and the registers to their defaults (every port disabled), empties the
   rings and zeroes every context. ``egress_ready``, ``egress_credit_valid`` and ``lane_valid`` stay low
@@ -507,9 +516,12 @@ banks as columns of three and two. The register port, the calendar's control and
 along the south edge. Macros keep R0 or MY so that their M4 pins stay on track. The encoder region is
 held below the average density.
 
-The grid runs M1 and M2 rails, M5 straps over the macros to reach their M4 supply pins, M6 and M7
-straps, and top straps on M8 that carry the block's supply pins. Static drop must stay within 3% on each
-rail with 1.5 mW in each 32x46 macro and 3 mW in each 128x64 macro. Signals use M1 to M7.
+The grid runs M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 5.4 um and M8 straps at
+10.8 um that carry the block's supply pins. Over each macro, M5 straps at 1.2 um cross its M4 supply pins
+several times. Static drop must stay within 3% on each rail with 1.5 mW in each 32x46 macro and 3 mW in
+each 128x64 macro, on top of the macros' own Liberty power. With that, each of the fourteen context
+macros draws about 7.7 mW, and they stand close together in the middle of the block, so the drop
+gathers in the few vias under each macro and in the upper straps above the group. Signals use M1 to M7.
 
 Sizes and margins
 -----------------

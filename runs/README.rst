@@ -138,3 +138,13 @@ DRC in router violations; area is standard-cell area from synthesis unless the r
      -
      - IR 6.83%, crossings, rtl and structure fail
      - ``2026-12-20-first-signoff.rst``
+   * - Denser grid, register-file clock buffers, reset bypass cell, residue spread
+     - c9e58b0, flow 6e61d61
+     - GDS, partial sign-off
+     - sign-off func +28.2; shift -223.7 (reset to ``egress_ready``, a constraint)
+     - 0 in func
+     - sign-off +11.6
+     - 19
+     - 0
+     - 126,029 placed cells, 51.5% of the core, SLVT 4.3%; IR 1.43% (flow's analysis)
+     - ``2026-12-20-grid-and-clock-fixes.rst``

@@ -123,7 +123,9 @@ Mutants
 The sign-off draw at commit 4930e3a caught 29 of 30 mutants over all modules and 16 of 20 in control
 logic. Better tests then caught two survivors (28 by a calendar ordering case in ``distances``, 103 by a
 request whose fields change while the core is reset), so the testbench now catches 30 of 30 and 17 of
-20. Three survive, and each is listed here:
+20. The whole sign-off run on the frozen RTL (c9e58b0, run at commit e126b75) drew the same result, with
+line coverage at 98.6% (1,109 of 1,125) and branch coverage at 97.7% (465 of 476), and no code excluded.
+Three mutants survive, and each is listed here:
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,8 @@ Runs
 One row for each run of the layout flow or sign-off that decided something. Slack is at the slow corner
 (setup) and the worse of both corners (hold), in ps; TNS in ps; overflow in tracks of global routing;
 DRC in router violations; area is standard-cell area from synthesis unless the row says otherwise.
+``signoff.csv`` holds the figures that sign-off recorded in the last whole run (written by ``make signoff
+SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,13 @@ DRC in router violations; area is standard-cell area from synthesis unless the r
      - 0
      - 126,029 placed cells, 51.5% of the core, SLVT 4.3%; IR 1.43% (flow's analysis)
      - ``2026-12-20-grid-and-clock-fixes.rst``
+   * - Second whole sign-off, ``make signoff`` from a clean checkout
+     - c9e58b0 (``rtl-freeze``), e126b75
+     - sign-off, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +11.6
+     - 19
+     - 0
+     - 108,872 cells, 19,833 um2 placed; IR 1.43% and 1.64%; SLVT 4.3%
+     - ``2026-12-20-second-signoff.rst``

@@ -9,6 +9,36 @@ target took 57 minutes and ended with exit 0. The layout is the same as that of
 
     SIGNOFF PASS oberalp_tx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The report's check lines, with the seconds from the start of the run::
+
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 107 s
+    PASS  bench        15 of 15 items passed, 281 s
+    PASS  crossings    9 of 9 items passed, 284 s
+    PASS  coverage     3 of 3 items passed, 338 s
+    PASS  equiv        6 of 6 items passed, 445 s
+    PASS  macros       11 of 11 items passed, 598 s
+    PASS  electrical   13 of 13 items passed, 681 s
+    PASS  parasitics   3 of 3 items passed, 688 s
+    PASS  slack        48 of 48 items passed, 695 s
+    PASS  corners      11 of 11 items passed, 698 s
+    PASS  lvs          7 of 7 items passed, 703 s
+    PASS  gatesim      22 of 22 items passed, 1109 s
+    PASS  drc          3 of 3 items passed, 1358 s
+    PASS  power        4 of 4 items passed, 1475 s
+    PASS  mutants      2 of 2 items passed, 1496 s
+    PASS  ir           2 of 2 items passed, 1734 s
+    PASS  routing      5 of 5 items passed, 1753 s
+    PASS  rtl          7 of 7 items passed, 1899 s
+    PASS  exceptions   3 of 3 items passed, 3105 s
+    PASS  constrained  19 of 19 items passed, 3108 s
+    PASS  clocks       16 of 16 items passed, 3108 s
+    PASS  sdc          21 of 21 items passed, 3109 s
+    PASS  goals        2 of 2 items passed, 0 s
+
 The lock check had nothing to compare in the worktree, which lies outside the project's usual place.
 ``signoff run --only lock`` passed in the project's own checkout. The record check wrote 16 figures to
 ``runs/signoff.csv``, which later runs are held to.

@@ -86,3 +86,165 @@ The test names are runs of the top-level testbench (``+test=NAME``).
      - The base revision resumes the stored codeword; a disable clears holdover and CRC remainder; a cut
        frame ends with an error block
      - ``resume``
+
+Restart revision
+----------------
+
+The restart revision was reviewed in two steps. Rows E1 to E5 come from the review of its plan against
+the frozen base, before the RTL was changed. For rows E6 to E18, two reviewers who had no part in the
+design were given only the requirements and the revision's specification (the specification's Restart
+revision and the interface document's Port restart). They worked cases through them and ran nothing but
+arithmetic. Each of these rows is a case that they showed, and its fix is in those two documents. The
+restart run is the revision's testbench run ``+test=restart``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A 50GbE port restarted before slot 9 by forcing the residue and parity selects to zero loses 204
+       residue bits, but slots 10 to 16 keep their indexes, so slot 16 sends parity over part of the
+       codeword only. The marker count is untouched, and the receiver can wait 4096 codewords for a
+       marker group
+     - serious
+     - The restart clears the calendar's slot index, codeword count, marker flag and following flag as
+       an idle group does. The next grant is slot 0 of a marker codeword, and the existing zero select
+       clears parity and residue
+     - Restart run: restart at every slot index of a 50GbE and a 100GbE port, in and out of a marker
+       codeword, with every codeword of the port decoded from the fresh one on
+   * - E2
+     - A restart flag read at the residue decision (G+3) and again at the parity decision (G+4) of a
+       100GbE port served every three cycles zeroes the two fields in different slots
+     - serious
+     - One decision per port, in the calendar, carried down the pipeline with the slot
+     - Restart run: restart writes in each cycle between two grants of a 100GbE port, at distances 1
+       to 4
+   * - E3
+     - ``PORT_COMMAND`` used as a level restarts the port at every later slot. Clearing it needs the
+       gated configuration clock, whose write path then reloads the last register named, so a read of
+       ``PORT_ENABLE`` could stop every port
+     - serious
+     - The restart is the one-cycle product of the ``PORT_COMMAND`` write and its data bit. The
+       configuration clock enable is unchanged and the register reads 0
+     - Restart run: a ``PORT_COMMAND`` write followed by reads and writes of every other register, with
+       the other ports' lanes unchanged. ``make restart-trace-compare``
+   * - E4
+     - A 100GbE port stopped after an odd number of slots keeps 32 bits per lane. Restarted and enabled,
+       it sends them ahead of codeword 0, which then starts at bit 32 and is misframed
+     - serious
+     - A restart of a stopped port empties the lanes it owns and clears its half-word phase
+     - Restart run: disable, restart and enable a 100GbE port after an odd and an even number of slots,
+       and a 50GbE port beside a running neighbour
+   * - E5
+     - A pending flag built from a spare flop keeps the spare's name, while the synthesized RTL names
+       the register otherwise, so the equivalence proof has an unpaired register on each side
+     - serious
+     - No register is added. The request is made from the existing access registers
+     - ECO run, equivalence step, sign-off of the restart revision
+   * - E6
+     - The context table gave slot index, codeword count and marker flag as read at G, while the restart
+       text read them with ``win`` in the cycle before. The two readings differ by one grant
+     - minor
+     - The slot pipeline gains the decision cycle G-1, and the table reads, updates and writes these
+       fields in G-1
+     - Restart run: restart writes in each cycle between two grants of a 100GbE port
+   * - E7
+     - Two restarts of one port, the first while it drains and the second after it stopped. The
+       specification said the second had no further effect, but it empties the FIFOs and clears the half
+       phase. With a whole codeword granted in between, the second cuts nothing
+     - serious
+     - The row now treats the second write as a single restart of the port as it is then, with the
+       three outcomes
+     - Restart run, case: second restart after the port stopped, and case: second restart after the
+       fresh codeword was wholly granted
+   * - E8
+     - ``reg_rst_n`` after the access but before ``reg_ack``, with ``reg_req`` held. After the reset the
+       request is passed on again, and the restart is made twice
+     - serious
+     - The interface asks the requester to drop ``reg_req`` while ``reg_rst_n`` is low, and gives the
+       outcomes with and without that
+     - Restart run, case: ``reg_rst_n`` during an open ``PORT_COMMAND`` request, with ``reg_req``
+       dropped and with it held
+   * - E9
+     - Whether ``reg_rst_n`` resets the held write, address and data was not stated, so an abandoned
+       write might turn into a restart
+     - minor
+     - Stated that only the handshake, ``reg_ack``, ``reg_rdata`` and the acknowledge synchronizer are
+       reset, and that the held fields change only with a new request. No RTL change
+     - Restart run, case: ``reg_rst_n`` during an open write to another register, with no restart seen
+       on a running port
+   * - E10
+     - A port enabled but not yet armed counts as stopped, so a restart empties its FIFOs, which was
+       taken to drop granted slots
+     - none
+     - Not a fault. A port that is not armed has no slot granted and none in flight, since only an
+       armed port is granted slots and a port that was granted one returns to idle only after its last
+       whole word. The reason is added to the text
+     - Restart run: meeting case of a port armed at the end of the access cycle
+   * - E11
+     - The lane rule said every lane starts with codeword 0, which a base resume and a restart of a
+       draining port contradict
+     - serious
+     - The rule holds after reset, a group idle or a restart of the stopped port. Otherwise the lane
+       resumes its bit stream, and the interface gives its first word
+     - Restart run, case: restart of a draining 100GbE port after an odd number of slots, then enable.
+       Base run ``resume``
+   * - E12
+     - The meeting table did not say which synchronizers take ``rst_n``, and mixed impossible cases with
+       possible ones
+     - minor
+     - The core reset holds the request synchronizer, ``captured`` and ``acknowledge``, and the register
+       port's side takes ``reg_rst_n`` only. Impossible cases say "Cannot occur"
+     - Restart run: access in the first cycle after each reset ends, and ``rst_n`` during an open
+       ``PORT_COMMAND`` request
+   * - E13
+     - The slot pipeline had lane words leave from G+7, the restart table put the word on ``lane_data``
+       at G+8, and the bounds A+10 to A+18 hung on the difference
+     - minor
+     - The RTL registers the word read at the tick, so the slot pipeline now gives the tick at G+7 and
+       ``lane_data`` at G+8, once. The bounds are derived from it, A+10 to A+18 at 50GbE and A+10 to
+       A+16 at 100GbE
+     - Restart run, case: cycle of the fresh codeword's first word checked against these bounds at every
+       slot index
+   * - E14
+     - The arming cycle after an enable was not given, so the outcome of an enable followed by a restart
+       could not be predicted
+     - serious
+     - The specification gives arming at the next start tick after ``port_enable`` rises, within eight
+       cycles, and no grant before it. The interface gives the enable-then-restart outcome
+     - Restart run, case: enable then restart of a 100GbE port stopped after an odd number of slots
+   * - E15
+     - A restart between two codewords was said to change only the marker group, but the group is
+       inserted, the codeword takes 4 or 20 fewer blocks and every later block moves
+     - serious
+     - Reworded, with a row in the frames table. Every frame is delivered when the receiver takes the
+       inserted group as codeword 0
+     - Restart run: restart at slot index 0 of a 50GbE and a 100GbE port, in and out of a marker
+       codeword
+   * - E16
+     - Two restarts of a running port 30 or more cycles apart cut the fresh codeword as well, and the
+       receiver sees two marker groups
+     - serious
+     - The receiver rule covers a marker group before the expected end of a codeword, and the frames
+       table covers the second cut codeword
+     - Restart run, case: two restarts of a running 50GbE and 100GbE port a few slots apart, with frames
+       lost only in the two cut codewords
+   * - E17
+     - The access address is bits 7 to 2 of ``reg_addr``, so byte addresses 0x10 to 0x13 all restart,
+       which was not stated
+     - minor
+     - Stated in the specification and as a meeting case
+     - Restart run, case: ``PORT_COMMAND`` written at byte address 0x13
+   * - E18
+     - Whether the reserve of a stopped port counts the half word that the restart empties was not
+       stated
+     - minor
+     - Stated that the reserve is loaded afresh at arming and never counted the half word, and that the
+       half phase is cleared with the FIFO. No RTL change
+     - Restart run, case: 100GbE port stopped after an odd number of slots, restarted and enabled again
+       under full load, with no underrun

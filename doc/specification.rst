@@ -44,7 +44,9 @@ Symbols per slot is the one sizing parameter (``SYMBOLS``, 32 or 34). At 34 a co
 last carrying four data symbols, and a slot takes 5.3 ring blocks on average, more than the five that
 one read of the five banks returns, so long frames could not keep up. The first synthesis counted about
 105,000 cells at 32 symbols, and 34 would add about 3,000 in the encoder alone, so 32 is both the value
-nearer the planned size and the only one the ring supports.
+nearer the planned size and the only one the ring supports. The planned size of about 50,000 cells was
+an estimate made before any synthesis. The specification's limits corrected it to 110,000 cells after the
+first synthesis of the frozen RTL gave 108,872, and the size check allows 1.5 times the planned size.
 
 Transmit path of one port
 -------------------------
@@ -174,7 +176,11 @@ Lanes
 A 50GbE port sends its codeword symbols in order on its lane. A 100GbE port sends symbol j of each
 codeword on lane 2k + (j mod 2), so each lane of the pair carries 272 symbols, 2720 bits, a codeword.
 Each lane's symbols, least significant bit first, form its bit stream, and lane word bit 0 is the first
-bit sent. The first word that a lane sends after its port starts begins codeword 0.
+bit sent. When a port starts after reset, after the group was idle or after a restart while it was
+stopped (Restart revision), the first word of its lane begins codeword 0 at bit 0. A port enabled again
+without these resumes its lane's bit stream where it stopped. Its first word then begins the next slot
+of the stored codeword, or, on a 100GbE lane that kept half a word, holds that half word in bits 0 to 31
+and the next slot's first 32 bits above it.
 
 Slots and blocks
 ----------------
@@ -248,13 +254,17 @@ port's slots 0 to 3 take none and slot 4 takes eight.
 Slot pipeline
 -------------
 
-The slot calendar grants one slot per cycle at most. The steps are counted from the grant at G:
+The slot calendar grants one slot per cycle at most. The steps are counted from the grant at G, which
+is the cycle after the calendar decides it:
 
 .. list-table:: Slot pipeline
    :header-rows: 1
 
    * - Cycle
      - Step
+   * - G-1
+     - The calendar decides the grant (``win``) and reads the port's slot index, codeword count and
+       marker flag, which advance at the edge that ends the cycle
    * - G
      - Grant registered; the frame schedule for the slot is decided and the ring read issued
    * - G+1
@@ -269,12 +279,18 @@ The slot calendar grants one slot per cycle at most. The steps are counted from 
      - Encoder loop: state select and fold; data symbols registered
    * - G+6
      - Distributor writes the lane FIFOs
-   * - G+7 on
-     - Lane words leave at their pacer ticks
+   * - G+7
+     - Earliest pacer tick that reads the slot's first word from the lane FIFO
+   * - G+8
+     - Earliest cycle with that word on ``lane_data``
 
 Compared with the plan, the scrambler takes a stage of its own, because clause 91 scrambles after
 transcoding and a 514-bit self-synchronizing scrambler does not fit in the frame stage's cycle. The
 context table moves by one cycle with it, and the distances are unchanged.
+
+A lane FIFO is written in G+6 and can be read from G+7. The word read at a tick is registered into
+``lane_data`` at the end of the tick's cycle, with ``lane_valid``, so every lane word is on the pins in
+the cycle after the tick that reads it.
 
 Contexts
 ~~~~~~~~
@@ -320,9 +336,9 @@ The distance d is counted in cycles.
      - None
    * - Slot index, codeword count, marker flag
      - Calendar flops per port
-     - G
-     - G
-     - G
+     - G-1
+     - G-1
+     - G-1
      - 1
      - None
      - None
@@ -422,6 +438,14 @@ from then on (they are counted). Slots already granted drain to the lanes, which
 resumes, and drops it if the group goes idle. A frame that the disable cut is ended with an error block before the port's next
 frame, when the port is enabled again. Credits already owed are not returned after the disable, and the
 status register shows when the port has no credit return pending.
+
+``port_enable`` is loaded at the edge that ends the access cycle of the ``PORT_ENABLE`` write. A port
+in state IDLE with its enable set is armed at the next start tick of its lane (a tick at word count 0),
+and counts as running from the cycle after it. Start ticks are six or seven cycles apart, so a stopped
+port is running by the eighth cycle after the access cycle. A port that is enabled again while it still
+drains first stops and is then armed at a start tick. The calendar decides no grant for a port that is
+not armed, and a newly armed port is granted its first slot a few cycles later, once its reserve has
+fallen into the window.
 
 The base revision clears a port's context only when the whole group is idle (every port disabled and
 every lane stopped). Then every slot index and codeword count returns to zero and every scrambler to its
@@ -550,3 +574,243 @@ Sizes and margins
    * - Parity loop at SS
      - about 770 ps of 862
      - Clock to Q, select, eight or nine XOR2 levels, setup, 5% derate
+
+Restart revision
+----------------
+
+The restart revision lets software start one port's codeword stream afresh without idling the group. A
+``PORT_COMMAND`` write with bit p set clears port p's codeword position in the calendar, as an idle
+group does, so the port's next grant is slot 0 of a marker codeword. The existing codeword-start select
+then zeroes that slot's parity and residue. What is seen at the pins, the receiver's side and the
+software procedure are in the interface document (Port restart). This section gives the cycles, the
+logic and how the revision is built.
+
+Request
+~~~~~~~
+
+The register file forms the request from its access registers:
+
+``restart[p] = write && access_address == ADDRESS_PORT_COMMAND && access_data[p]``
+
+The access address holds bits 7 to 2 of ``reg_addr``, so a write to any byte address from 0x10 to 0x13 is
+a ``PORT_COMMAND`` write. ``write`` is high in the access cycle alone, so ``restart`` is a one-cycle
+pulse even though the access registers keep their values until the next request. We call that cycle A.
+The configuration registers' clock gate and its enable are unchanged. A ``PORT_COMMAND`` write opens the
+gate as every write does, but no configuration register takes a value from it. The unread
+``restart_request`` and ``restart_strobe`` registers of the base RTL are removed, and synthesis had
+already removed them from the base netlist.
+
+.. list-table:: From the register request to the restart
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Clock
+     - Event
+   * - First ``reg_clk`` edge with ``reg_req`` high and the last acknowledge seen low
+     - ``reg_clk``
+     - ``request`` rises, with the write, address and data held beside it
+   * - E0, the first ``clk`` edge that sees ``request`` high
+     - ``clk``
+     - The first flop of the request synchronizer takes it (at E0 + 1 after metastability)
+   * - E1
+     - ``clk``
+     - ``requested`` rises
+   * - E2
+     - ``clk``
+     - ``captured`` rises, and ``access_write``, ``access_address`` and ``access_data`` are loaded
+   * - A, from E2 to E3
+     - ``clk``
+     - ``access`` and ``write`` are high, and so is ``restart[p]`` for every bit p set
+   * - E3, the edge that ends A
+     - ``clk``
+     - The port's fields are cleared as in the next table, and ``acknowledge`` rises
+   * - Third ``reg_clk`` edge after E3
+     - ``reg_clk``
+     - ``reg_ack`` rises (the fourth edge after metastability)
+
+The held request fields are not reset. ``reg_rst_n`` clears the register port's ``request``, ``reg_ack``,
+``reg_rdata`` and its acknowledge synchronizer, and the core reset clears the request synchronizer,
+``captured`` and ``acknowledge``. The write flag, address and data beside ``request`` change only when a
+new request is taken, and the access registers only at E2. A reset during an open request therefore
+never changes the address or data that an access uses, so an abandoned write can't turn into a write of
+other data or to another register.
+
+.. list-table:: State cleared at E3 for port p
+   :header-rows: 1
+
+   * - State
+     - Cleared when
+     - Value after
+   * - ``slot[p]``, ``position[p]`` (codeword count), ``following[p]``
+     - ``reset || group_idle || restart[p]``
+     - 0
+   * - ``marker[p]``
+     - ``reset || group_idle || restart[p]``
+     - 1
+   * - ``half[p]`` (100GbE half-word phase)
+     - ``reset || group_idle || (restart[p] && !counting[p])``
+     - 0
+   * - ``write_unit``, ``read_half`` and ``level`` of each lane owned by p
+     - ``reset || group_idle || (restart[p] && !port_running[p])``
+     - Unit 0, half 0, empty
+
+A lane is owned by the even port of its pair when the pair runs 100GbE, and by its own port otherwise.
+``port_running`` equals ``counting`` (state ARMED or SENDING). Nothing else in the calendar changes.
+State, reserve, pacers, window, order, ``stopping`` and ``granted`` go on as without the restart, and so
+do the frame stage, ingress, staging buffer, transcoder, scrambler, context store, encoder, credits,
+counters and ``STATUS``.
+
+A running port keeps its half-word phase and FIFO state because the FIFO still holds words of slots
+already granted, and the phase must match them for the reserve arithmetic. A stopped port's FIFO holds
+at most the half word of a 100GbE lane, which belongs to the abandoned codeword.
+
+The reserve needs no change for a stopped port. It is loaded afresh when the port is armed
+(``ARM_RESERVE`` less the pacer phase) and counts whole words only, so a kept half word was never part of
+it. With ``half[p]`` cleared together with the FIFO, the next 100GbE slot is counted as two whole words
+and its last half word goes with the slot after it, which matches the emptied FIFO. A stopped 100GbE
+port that is restarted and enabled again therefore runs without underrun under full load.
+
+Whether a port counts as running is decided by ``counting[p]`` in cycle A. A port that is enabled but
+not yet armed is in state IDLE, so its lanes are emptied, and this never drops a granted slot. Only an
+armed port is granted slots, an armed port returns to IDLE without sending only while it has no slot
+granted, and a sending port returns to IDLE only in the cycle whose tick reads its last whole word.
+
+Grants around the restart
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant decided in cycle A or earlier (``win[p]`` high in its cycle G-1) carries the old slot index,
+marker flag and block count into the pipeline, takes the context selects of the old codeword and is sent
+in full. A grant in A still moves the reserve and toggles ``half[p]`` as usual, and the clear wins over
+its update of the codeword fields at E3. The first grant of p decided in A + 1 or later is slot 0 of
+codeword 0 with the marker flag set. Every slot therefore belongs wholly to the old codeword or wholly to
+the fresh one.
+
+.. list-table:: The fresh codeword's slot 0, decided in cycle c = G-1 (c at least A + 1)
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - G-1
+     - ``win[p]`` with ``slot[p]`` 0 and ``marker[p]`` 1. The fields advance at the end of the cycle
+   * - G
+     - Grant registered with slot 0 and the marker flag. The slot takes four 66-bit blocks at 50GbE
+       and none at 100GbE
+   * - G+2
+     - Slot index 0 gives the context store its codeword-start flag
+   * - G+3
+     - Transcoder takes the marker blocks and scrambles a 50GbE slot's frame block. No residue select is
+       registered
+   * - G+4
+     - Gearbox, with no residue held at slot 0. No parity select is registered
+   * - G+5
+     - Encoder folds slot 0 into a zero state
+   * - G+6 to G+8
+     - Lane FIFO write, earliest tick and earliest cycle on ``lane_data``, as for every slot (Slot
+       pipeline)
+
+The lane words keep their order, so the fresh codeword's first bit follows the last bit of the last slot
+decided in or before A. On a port whose lanes are sending, the word that holds it is on ``lane_data``
+between A + 10 and A + 18 at 50GbE, and between A + 10 and A + 16 at 100GbE. The lower bound is G+8
+with G at least A + 2. For the upper bound, take the reserve, which counts a port's whole words in its
+FIFO and in flight and falls by 425 a cycle. It is in 1 to 425 in exactly the cycle whose tick reads
+the last of those words. A grant needs a reserve within the window, so after E3 the reserve is at most
+3900 - 425 + 2880 = 6355 at 50GbE (3900 - 425 + 1728 = 5203 at 100GbE). The last old word is then read
+by A + 15 (A + 13 at 100GbE). The fresh slot is in time, as every slot is, and ticks are at most two
+cycles apart, so the next word is read by A + 17 (A + 15) and is on ``lane_data`` a cycle later.
+
+Fresh codeword
+~~~~~~~~~~~~~~
+
+The fresh codeword is a marker codeword at codeword count 0. At its slot 0 the calendar decides the next
+marker flag as for any codeword, so the next marker codeword is codeword ``MARKER_SPACING`` of the new
+count. Its slots take the blocks of a marker codeword (Slots and blocks). Slot 0 holds no residue and
+folds from zero parity, because the codeword-start select registers no select line. The last old slot
+still writes its parity and residue back, and no slot reads them.
+
+The scrambler keeps its state. The fresh codeword's first frame block is scrambled from the state left
+by the last old block, whose tail may lie in the residue that is never sent. That residue is
+the one of the slot after the last old slot (Slots and blocks), 5 to 209 bits, and there is none when
+the last old slot is slot 16.
+
+The frame stage does not see the restart, and a frame that met the start rule does not run short after
+it. In the first n slots of a fresh 50GbE codeword (n up to 16) the demand is 4n + 4 floor((n - 1) / 4)
+blocks, at least one less than the 5n that n reads give, and slot 16 takes none. A 100GbE marker
+codeword takes nothing in its first four slots. The reads therefore stay ahead of the demand that the
+start rule allowed for, and the codewords after the fresh one keep a margin of at least six blocks.
+
+Lanes and unused ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+A running port's fresh codeword starts at the FIFO's current half-word, which is bit 32 of a lane word
+exactly when ``half[p]`` is set. A port not running in A has the lanes it owns emptied, so its first word
+after the next enable starts at bit 0.
+
+The odd port of a 100GbE pair has calendar fields that are never used, since it never wins a grant. A
+restart clears them without effect, and its lanes are not touched, because the owner of both lanes is
+the even port. The port map changes only while the group is idle, and the group idle clears every field
+again.
+
+Without a restart every added term is 0, so every flop takes the base's value in every cycle. The lane
+traces then equal those of the first verified release.
+
+Construction
+~~~~~~~~~~~~
+
+The revision is an ECO on the frozen, routed base. No register is added or removed in the netlist, and
+the gates come from the spare cells already placed.
+
+.. list-table:: Changes to the netlist
+   :header-rows: 1
+
+   * - Place
+     - Change
+   * - Register file
+     - The decode of ``write`` and address ``PORT_COMMAND``, and six AND gates with ``access_data[5:0]``,
+       give ``restart[5:0]``. It is routed to the calendar and the distributor
+   * - Calendar, codeword fields
+     - The clear net of ``reset || group_idle``, shared by all six ports' ``slot``, ``position``,
+       ``marker`` and ``following`` is split into six, each ORed with its port's ``restart``
+   * - Calendar, half-word phase
+     - The clear of ``half[p]`` is split from the same net into six, each ORed with ``restart[p]`` AND
+       NOT ``counting[p]``
+   * - Distributor
+     - The clear net of ``write_unit``, ``read_half`` and ``level`` is split into six, one per lane, each
+       ORed with ``restart`` AND NOT ``port_running`` of the lane's owner. An odd lane picks its owner's
+       terms by ``pair_mode``. ``port_running`` is routed to the distributor
+   * - Register file, removed
+     - Nothing, since ``restart_request`` and ``restart_strobe`` had no cells
+
+The new paths start at the access registers on the south edge and end at the synchronous clears in the
+calendar and in the distributor at the east edge. Each is a single-cycle path of ``clk``. The
+equivalence check compares the ECO netlist with the revised RTL, flop for flop.
+
+Design decisions
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Decision
+     - Reason
+   * - The restart clears the calendar's codeword fields and leaves the select logic alone
+     - The codeword-start select keys off the slot index that the calendar hands out. A change in the
+       select logic alone would zero parity and residue but keep the old slot index, residue length,
+       block count and marker flag, so the next slot would start neither the old codeword nor a fresh one
+   * - One decision, in the calendar at cycle A
+     - The fields travel down the pipeline with the grant. A second decision at a later stage, such as the
+       context store at G+2, would meet slots granted before A and send one slot with the old slot index
+       and a zeroed context. With one decision every slot is wholly old or wholly fresh
+   * - A one-cycle product of the access registers
+     - The base's ``restart_request`` register sits behind the configuration clock gate, which opens only
+       on a write. A request held there stays as a level until the next configuration write, and would
+       clear the port's fields in every cycle until then. The access cycle's ``write`` is high for
+       exactly one cycle
+   * - The lanes of a stopped port are emptied, those of a running port are kept
+     - A 100GbE port that stops after an odd number of slots keeps 32 bits of the old codeword in each
+       lane FIFO, which would go out ahead of the fresh codeword. A running port's FIFOs hold words of
+       slots already granted, which must still be sent
+   * - No new register, not even a spare flop
+     - A spare flop put to use is a state point that the equivalence proof can't pair with a register of
+       the RTL, so the proof would not close. With the request made from existing registers, the ECO
+       netlist has exactly the base's flops, and the check pairs them one to one

@@ -5,6 +5,7 @@
 include flow/flow.mk
 include tools/bench.mk
 include tools/netlist_checks.mk
+include flow/reports.mk
 
 .PHONY: help unit trace-compare signoff signoff-early ci picture handoff
 

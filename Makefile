@@ -6,6 +6,7 @@ include flow/flow.mk
 include tools/bench.mk
 include tools/netlist_checks.mk
 include flow/reports.mk
+include eco/restart.mk
 
 .PHONY: help unit trace-compare signoff signoff-early ci picture handoff
 

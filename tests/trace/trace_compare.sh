@@ -1,9 +1,11 @@
 #!/bin/sh
-# Lane traces of the sustained workload: the first verified release against the working tree
+# Lane traces of the sustained workload: the first verified release against the working tree, or
+# against the design copy that TRACE_TREE names
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/trace
+work=${TRACE_BUILD:-$root/build/trace}
+tree=${TRACE_TREE:-$root}
 release=$(sed -n 's/^commit *//p' "$root/tests/trace/first_verified_release")
 test -n "$release" || { echo "trace-compare: no release commit recorded"; exit 1; }
 
@@ -11,18 +13,15 @@ cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 
-# Both designs run under the working tree's testbench, so the stimulus is the same
+# Both designs run under the working tree's testbench, so the stimulus is the same. A copy's
+# design.json names its files from the project root, as the release's does from its own.
 trace() {
   name=$1
-  tree=$2
   dir=$work/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  files=$(cd "$tree" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  sources=$(ls "$tree"/models/*.sv)
-  for file in $files; do
-    sources="$sources $tree/$file"
-  done
+  files=$(python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' "$2/design.json" "$3")
+  sources="$(ls "$2"/models/*.sv) $files"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
     --top-module trace_top -Mdir "$dir" -o trace -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
     $sources $cells "$root/tb/oberalp_ref_pkg.sv" "$root/tb/oberalp_tx_tb.sv" "$root/tests/trace/trace_top.sv" \
@@ -37,8 +36,8 @@ rm -rf "$work/release_tree"
 mkdir -p "$work/release_tree"
 git -C "$root" archive "$release" | tar -x -C "$work/release_tree"
 
-trace release "$work/release_tree"
-trace current "$root"
+trace release "$work/release_tree" "$work/release_tree"
+trace current "$tree" "$root"
 
 words=$(wc -l < "$work/current/lanes.trace")
 if cmp -s "$work/release/lanes.trace" "$work/current/lanes.trace"; then

@@ -1,0 +1,46 @@
+Restart revision
+================
+
+The restart revision adds the PORT_COMMAND restart to the frozen RTL. The RTL in ``rtl/`` stays as
+frozen, so ``make`` still builds the base revision, and the change is kept here as patches that the
+build applies to a copy.
+
+Files
+-----
+
+======================== ==================================================================
+File                     Contents
+======================== ==================================================================
+``restart-rtl.patch``    The RTL change, for ``patch -p1`` on ``rtl/*.sv``
+``restart-bench.patch``  The testbench change, for ``patch -p1`` on ``tb/*.sv``
+``restart.mk``           The make targets of the revision, included by the Makefile
+======================== ==================================================================
+
+The RTL patch makes the restart request in the register file from the access registers, for the
+access cycle alone, and removes the request and strobe registers that nothing read. The slot
+calendar clears the codeword fields of each port it names, and the half-word phase only when the
+port is stopped. The distributor empties a lane when the port that owns it is restarted while
+stopped (in 100GbE mode the even port of the pair owns both lanes).
+
+Targets
+-------
+
+Every target builds in ``RESTART_BUILD``, ``build/restart`` by default.
+
+========================== ================================================================
+Target                     Result
+========================== ================================================================
+``restart-src``            The patched copy of ``rtl/``, ``models/`` and ``tb/`` in ``src/``
+``restart-synth``          Synthesis of the patched RTL in ``synth/``, as the base's
+``restart-trace-compare``  Lane traces of the sustained workload against the first verified release
+``restart-bench``          Every testbench run on the copy
+========================== ================================================================
+
+The copy is made again only when the content of its inputs changes (the tree's design files, the
+patches and ``restart.mk``), and synthesis only when the patched RTL, the constraints or the
+synthesis script change. Both patches must apply with no fuzz.
+
+The copy's ``design.json`` names every file from the project root, as sign-off reads it, so the
+sign-off configuration of the revision names ``build/restart/src/design.json`` and runs from the
+root like the base's. The sustained workload writes no restart, so its lane traces must equal the
+release's.

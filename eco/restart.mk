@@ -1,0 +1,82 @@
+# Restart revision: the frozen design with the patches of eco/, built in a folder of its own.
+# Included by the Makefile after flow/flow.mk, whose stamp macro and synthesis settings it uses.
+
+RESTART_BUILD ?= $(CURDIR)/build/restart
+RESTART_SRC := $(RESTART_BUILD)/src
+RESTART_SYNTH := $(RESTART_BUILD)/synth
+RESTART_STAMPS := $(RESTART_BUILD)/stamps
+RESTART_NETLIST := $(RESTART_SYNTH)/oberalp_tx.v
+
+RESTART_RTL_PATCH := $(OBERALP_ROOT)/eco/restart-rtl.patch
+RESTART_BENCH_PATCH := $(wildcard $(OBERALP_ROOT)/eco/restart-bench.patch)
+RESTART_INPUTS = $(OBERALP_ROOT)/design.json \
+  $(wildcard $(OBERALP_ROOT)/rtl/*.sv $(OBERALP_ROOT)/models/*.sv $(OBERALP_ROOT)/tb/*.sv) \
+  $(RESTART_RTL_PATCH) $(RESTART_BENCH_PATCH) $(OBERALP_ROOT)/eco/restart.mk
+
+.PHONY: restart-src restart-synth restart-trace-compare restart-bench
+
+restart-src: $(RESTART_SRC)/design.json
+restart-synth: $(RESTART_NETLIST)
+
+# The copy's design.json names every file from the project root, as sign-off reads it: the copied
+# ones (rtl/, models/, tb/) inside the copy, the rest where they stand.
+define RESTART_DESIGN
+import json, os, sys
+root, copy = sys.argv[1:3]
+if copy.startswith(root + "/"):
+    copy = os.path.relpath(copy, root)
+def move(item):
+    if isinstance(item, dict):
+        return {key: move(value) for key, value in item.items()}
+    if isinstance(item, list):
+        return [move(value) for value in item]
+    if isinstance(item, str) and item.split("/")[0] in ("rtl", "models", "tb"):
+        return os.path.join(copy, item)
+    return item
+design = move(json.load(open(os.path.join(root, "design.json"))))
+with open(sys.argv[2] + "/design.json", "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
+endef
+export RESTART_DESIGN
+
+# Patched copy
+$(RESTART_STAMPS)/src: FORCE
+	$(call stamp,$@,$(RESTART_INPUTS),$(RESTART_SRC))
+
+$(RESTART_SRC)/design.json: $(RESTART_STAMPS)/src
+	rm -rf $(RESTART_SRC)
+	mkdir -p $(RESTART_SRC)/rtl $(RESTART_SRC)/models $(RESTART_SRC)/tb
+	cp $(OBERALP_ROOT)/rtl/*.sv $(RESTART_SRC)/rtl/
+	cp $(OBERALP_ROOT)/models/*.sv $(RESTART_SRC)/models/
+	cp $(OBERALP_ROOT)/tb/*.sv $(RESTART_SRC)/tb/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RESTART_SRC) < $(RESTART_RTL_PATCH)
+	$(if $(RESTART_BENCH_PATCH),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RESTART_SRC) < $(RESTART_BENCH_PATCH))
+	python3 -c "$$RESTART_DESIGN" $(OBERALP_ROOT) $(RESTART_SRC)
+
+# Synthesis of the patched RTL, with the base's script and constraints. The copy is named by a glob,
+# so that the stamp reads the files as patched.
+$(RESTART_STAMPS)/synth: $(RESTART_SRC)/design.json FORCE
+	$(call stamp,$@,$(RESTART_SRC)/rtl/*.sv $(FLOW_SDC) $(SYNTHESIS_SCRIPTS),$(TOOL_VERSIONS))
+
+$(RESTART_NETLIST): $(RESTART_STAMPS)/synth
+	rm -rf $(RESTART_SYNTH)
+	mkdir -p $(RESTART_SYNTH)
+	{ ls $(RESTART_SRC)/rtl/*_pkg.sv; ls $(RESTART_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$'; } > $(RESTART_SYNTH)/sources.txt
+	$(call SYNTHESIZE,oberalp_tx,$(RESTART_SYNTH)/sources.txt,$(FLOW_SDC),$(RESTART_SYNTH))
+	grep -E '^(cells|registers|area|worst slack)' $(RESTART_SYNTH)/results.txt
+
+# Lane traces of the sustained workload against the first verified release. No restart is written
+# in that run, so the traces must be equal.
+restart-trace-compare: $(RESTART_SRC)/design.json
+	TRACE_TREE=$(RESTART_SRC) TRACE_BUILD=$(RESTART_BUILD)/trace $(OBERALP_ROOT)/tests/trace/trace_compare.sh
+
+# Every testbench run on the copy, by the base's bench target
+RESTART_FILES = python3 -c 'import functools, json, os, sys; \
+  names = functools.reduce(dict.get, sys.argv[3].split("."), json.load(open(sys.argv[1]))); \
+  print(" ".join(os.path.join(sys.argv[2], name) for name in names))' $(RESTART_SRC)/design.json $(OBERALP_ROOT)
+
+restart-bench: $(RESTART_SRC)/design.json
+	$(MAKE) --no-print-directory -C $(OBERALP_ROOT) bench BENCH_BUILD=$(RESTART_BUILD)/bench \
+	  BENCH_RTL="$$($(RESTART_FILES) files)" BENCH_TB="$$($(RESTART_FILES) bench.files)" \
+	  BENCH_MODELS="$$(echo $(RESTART_SRC)/models/*.sv)"

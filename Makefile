@@ -19,7 +19,10 @@ help:
 	@echo "make signoff          the layout to GDS, the whole sign-off run and the project's own checks"
 	@echo "make check-layout | scan-check | reset-check   the project's own checks of the final layout"
 	@echo "make test-check-layout | test-scan-check | test-reset-check   the same checks on planted faults"
-	@echo "make handoff          GDS, LEF, Liberty for both corners, netlist, SPEF and SDC in build/handoff"
+	@echo "make handoff          GDS, DEF, LEF, Liberty for both corners, netlist, SPEF and an SDC for each mode,"
+	@echo "                      read back and checked, in build/handoff/base and build/handoff/restart"
+	@echo "make handoff-base | handoff-restart   the same for one revision"
+	@echo "make test-check-views the view checks on planted faults"
 
 unit:
 	tests/unit/run_rs_encoder.sh
@@ -48,24 +51,112 @@ signoff: final
 ci:
 	.ci/run
 
-# Hand-off views of the final layout
-# The timing views come from the final constraints without their driving cells, which would count the
-# clock port's driver into every arc, one corner to a session.
-HANDOFF_DIR := $(CURDIR)/build/handoff
+# Hand-off views of each revision: build/handoff/base and build/handoff/restart
+HANDOFF_DIR   := $(CURDIR)/build/handoff
+RESTART_FINAL ?= $(CURDIR)/build/restart/final
+HANDOFF_MODES := func shift
+PYTHON_EXE    ?= python3
 
-handoff: $(FINAL_GDS)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	sed '/^set_driving_cell/d' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
-	for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) $(call FLOW,run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
-	    RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner) > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+# Final layout of each revision: DEF, GDS, netlist and SPEF, in that order
+base_FILES    = $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FLOW_RESULTS)/6_final.spef
+restart_FILES = $(addprefix $(RESTART_FINAL)/oberalp_tx.,def gds v spef)
+
+# $(call flow_variables,FILE): the flow's libraries and technology LEF, as printed into FILE
+flow_variables = $(foreach name,SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF,$(name)="$$(sed -n 's/^$(name): //p' $(1))")
+
+# $(call in_parallel,COMMAND WITH $$item,ITEMS): each item in a session of its own, any failure fails
+in_parallel = pids=; for item in $(2); do $(1) & pids="$$pids $$!"; done; \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+.PHONY: handoff-base handoff-restart test-check-views
+handoff: handoff-base handoff-restart
+
+handoff-base: $(FINAL_GDS)
+handoff-restart: $(RESTART_GDS)
+handoff-base handoff-restart: HANDOFF_OUT = $(HANDOFF_DIR)/$*
+handoff-base handoff-restart: HANDOFF_ENV = HANDOFF_REVISION=$* HANDOFF_OUT=$(HANDOFF_OUT) \
+  HANDOFF_DEF=$(word 1,$($*_FILES)) HANDOFF_NETLIST=$(word 3,$($*_FILES)) HANDOFF_SPEF=$(word 4,$($*_FILES)) \
+  $(call flow_variables,$(HANDOFF_OUT)/work/flow.txt)
+handoff-base handoff-restart: handoff-%:
+	@for file in $($*_FILES); do \
+	  test -s $$file || { echo "handoff $*: $$file is missing, so the $* revision has no final layout yet"; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(HANDOFF_DIR)/
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/oberalp_tx.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/$*/work
+	$(call FLOW,print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF) > $(HANDOFF_DIR)/$*/work/flow.txt
+
+# Constraints of each mode, resolved on the final netlist
+	@$(call in_parallel,$(HANDOFF_ENV) HANDOFF_MODE=$$item HANDOFF_MODE_SDC=$(CURDIR)/constraints/$$item.sdc \
+	  sta -no_splash -exit $(CURDIR)/scripts/handoff_sdc.tcl > $(HANDOFF_OUT)/work/sdc_$$item.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_OUT)/work/sdc_$$item.log; false; },$(HANDOFF_MODES))
+
+# Timing views and abstract, one corner to a session, from the functional constraints without
+# their driving cells, which would count the clock port's driver into every arc
+	sed '/^set_driving_cell/d' $(HANDOFF_OUT)/func.sdc > $(HANDOFF_OUT)/work/views.sdc
+	for corner in slow fast; do \
+	  $(HANDOFF_ENV) HANDOFF_SDC=$(HANDOFF_OUT)/work/views.sdc \
+	    $(call FLOW,run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$*_$$corner CORNERS=$$corner) > $(HANDOFF_OUT)/work/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_OUT)/work/views_$$corner.log; exit 1; }; \
+	done
+
+# Layout, netlist and parasitics
+	cp $(word 1,$($*_FILES)) $(HANDOFF_OUT)/oberalp_tx.def
+	cp $(word 2,$($*_FILES)) $(HANDOFF_OUT)/oberalp_tx.gds
+	cp $(word 3,$($*_FILES)) $(HANDOFF_OUT)/oberalp_tx.v
+	cp $(word 4,$($*_FILES)) $(HANDOFF_OUT)/oberalp_tx.spef
+
+# Read-back of every view
+	@$(call in_parallel,$(HANDOFF_ENV) CHECK_VIEW=sdc CHECK_SDC=$(HANDOFF_OUT)/$$item.sdc \
+	  CHECK_NETLIST=$(HANDOFF_OUT)/oberalp_tx.v sta -no_splash -exit $(CURDIR)/scripts/check_views.tcl \
+	  > $(HANDOFF_OUT)/work/check_$$item.log 2>&1 || { grep FAIL $(HANDOFF_OUT)/work/check_$$item.log; false; },$(HANDOFF_MODES))
+	@for corner in slow fast; do \
+	  $(HANDOFF_ENV) CHECK_VIEW=liberty CHECK_LIBERTY=$(HANDOFF_OUT)/oberalp_tx_$$corner.lib CHECK_WORK=$(HANDOFF_OUT)/work \
+	    sta -no_splash -exit $(CURDIR)/scripts/check_views.tcl > $(HANDOFF_OUT)/work/check_$$corner.log 2>&1 \
+	    || { grep FAIL $(HANDOFF_OUT)/work/check_$$corner.log; exit 1; }; \
+	done
+	@$(HANDOFF_ENV) CHECK_VIEW=lef CHECK_LEF=$(HANDOFF_OUT)/oberalp_tx.lef \
+	  CHECK_LIBERTY=$(HANDOFF_OUT)/oberalp_tx_slow.lib CHECK_WORK=$(HANDOFF_OUT)/work \
+	  openroad -no_splash -exit $(CURDIR)/scripts/check_views.tcl > $(HANDOFF_OUT)/work/check_lef.log 2>&1 \
+	  || { grep FAIL $(HANDOFF_OUT)/work/check_lef.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_OUT)/oberalp_tx.gds $(HANDOFF_OUT)/oberalp_tx.lef oberalp_tx
+	@grep -h 'check_views: .* passed' $(HANDOFF_OUT)/work/check_*.log
+
+# Figures for the integration guide
+	$(PYTHON_EXE) scripts/handoff_figures.py $(HANDOFF_OUT) > $(HANDOFF_OUT)/figures.txt
+	cat $(HANDOFF_OUT)/figures.txt
+	ls -l $(HANDOFF_OUT)
+
+# The view checks must fail on the planted faults of tests/cases, with each expected line: an SDC
+# against the base revision's netlist, and faults made from the base revision's views (an abstract
+# without its clk pin, a timing view whose cell has another name, a GDS with another top cell).
+VIEW_FAULT_CASE := $(CURDIR)/tests/cases/view_faults
+FAULT_DIR = $(HANDOFF_DIR)/faults
+
+test-check-views:
+	@test -s $(HANDOFF_DIR)/base/oberalp_tx.lef || { echo "test-check-views: make handoff-base first"; exit 1; }
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	awk '/^  PIN clk$$/, /^  END clk$$/ { next } { print }' $(HANDOFF_DIR)/base/oberalp_tx.lef > $(FAULT_DIR)/oberalp_tx.lef
+	sed 's/^  cell ("oberalp_tx")/  cell ("oberalp_rx")/' $(HANDOFF_DIR)/base/oberalp_tx_slow.lib > $(FAULT_DIR)/oberalp_tx_slow.lib
+	$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); layout.create_cell('scratch'); \
+	  layout.write('$(FAULT_DIR)/oberalp_tx.gds')"
+	if $(call flow_variables,$(HANDOFF_DIR)/base/work/flow.txt) CHECK_VIEW=sdc CHECK_SDC=$(VIEW_FAULT_CASE).sdc \
+	  CHECK_NETLIST=$(HANDOFF_DIR)/base/oberalp_tx.v sta -no_splash -exit scripts/check_views.tcl \
+	  > $(FAULT_DIR)/sdc.log 2>&1; then echo "check_views passed an SDC with planted faults"; exit 1; fi
+	if $(call flow_variables,$(HANDOFF_DIR)/base/work/flow.txt) CHECK_VIEW=lef CHECK_LEF=$(FAULT_DIR)/oberalp_tx.lef \
+	  CHECK_LIBERTY=$(HANDOFF_DIR)/base/oberalp_tx_slow.lib CHECK_WORK=$(FAULT_DIR) \
+	  openroad -no_splash -exit scripts/check_views.tcl > $(FAULT_DIR)/lef.log 2>&1; then \
+	  echo "check_views passed an abstract without its clk pin"; exit 1; fi
+	if CHECK_VIEW=liberty CHECK_LIBERTY=$(FAULT_DIR)/oberalp_tx_slow.lib CHECK_WORK=$(FAULT_DIR) \
+	  sta -no_splash -exit scripts/check_views.tcl > $(FAULT_DIR)/liberty.log 2>&1; then \
+	  echo "check_views passed a timing view without the cell oberalp_tx"; exit 1; fi
+	if $(PYTHON_EXE) scripts/check_gds.py $(FAULT_DIR)/oberalp_tx.gds $(HANDOFF_DIR)/base/oberalp_tx.lef oberalp_tx \
+	  > $(FAULT_DIR)/gds.log 2>&1; then echo "check_gds passed a GDS without the top cell oberalp_tx"; exit 1; fi
+	while read -r line; do \
+	  cat $(FAULT_DIR)/*.log | grep -Eq "$$line" || { echo "not reported: $$line"; exit 1; }; \
+	done < $(VIEW_FAULT_CASE).expected
+	@echo "check_views failed on every planted fault"
 
 # Layout picture for the README, from the routed design, drawn by OpenROAD
 .PHONY: picture

@@ -1,0 +1,348 @@
+Oberalp-MAC transmit group: integration
+=======================================
+
+``oberalp_tx`` is delivered as one flat hard block in ASAP7, 263.25 by 175.5 um, with its own power
+grid, two clock trees and 19 register-file macros inside. A chip places it as a macro, feeds VDD and
+VSS to its M8 straps, brings the two clocks and two resets to the south edge, and times it from its
+Liberty views or, flat, from its netlist and SPEF. This document gives what the chip team needs for
+that. Function and registers are in the interface document, and the reasons behind the floorplan
+and the clocks are in the specification.
+
+Revisions
+---------
+
+There are two revisions of the layout. The base revision is the signed-off design. The restart
+revision is an ECO on the base's routed database that adds the per-port restart command
+(interface document, Port restart). It adds or moves at most 300 cells inside the core and leaves
+the outline, the pins, the power grid and the clock trees as they are, so it is a drop-in
+replacement for the base.
+
+A chip that needs no per-port restart can take either. To switch, point the chip's library and
+netlist paths from ``build/handoff/base`` to ``build/handoff/restart`` (or back). Every view of a
+revision must come from the same folder, because the netlist, the SPEF and the SDC's reference pins
+only match each other. The abstract is the same for both, so the chip's floorplan and routing need
+no change. A ``PORT_COMMAND`` write does nothing in the base, and with no restart written the
+restart revision's outputs are those of the first verified release, cycle for cycle.
+
+Views
+-----
+
+``make handoff`` writes each revision's views into its own folder and reads every view back before
+it ends. ``make handoff-base`` and ``make handoff-restart`` do one revision. The restart revision's
+files come from its ECO run, and the target stops with a message naming the first missing file if
+that run has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``oberalp_tx.gds``
+     - Layout with the cells merged in, top cell ``oberalp_tx``
+   * - ``oberalp_tx.def``
+     - Placed and routed design, with pins and the power grid
+   * - ``oberalp_tx.lef``
+     - Abstract with the outline, signal and supply pins and obstructions
+   * - ``oberalp_tx_slow.lib``, ``oberalp_tx_fast.lib``
+     - Timing views at SS and FF, each written in a session with only its own corner loaded
+   * - ``oberalp_tx.v``
+     - Final netlist, flat
+   * - ``oberalp_tx.spef``
+     - Extracted parasitics of the final layout
+   * - ``func.sdc``, ``shift.sdc``
+     - Block constraints of the two modes, readable alone
+   * - ``figures.txt``
+     - Pins, supplies and clock insertion read from the views, as quoted below
+
+The SDC files are written from the project's constraints in OpenSTA on the final netlist and SPEF,
+with the slow and fast libraries loaded. The project's constraints compute each port budget against
+the built clock tree. In the written files that computation is resolved, so each budget is a plain
+number on a ``-reference_pin``, the register whose clock arrival is nearest the mean of its clock at
+both corners. The files source nothing and name only objects of that revision's netlist. The timing
+views are made from ``func.sdc`` with its ``set_driving_cell`` lines removed, because a driving cell
+on the clock port would be counted into every arc of the view.
+
+Each view is read back once. An object that is not found, or any warning while an SDC or a Liberty
+view is read, fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read back in
+     - Check
+   * - SDC, each mode
+     - sta, on the final netlist
+     - No ``source``, no helper call, every object found, clocks defined
+   * - Liberty, each corner
+     - sta, under a small wrapper
+     - Links, and times an input and a clock-to-output arc on each clock, early below late
+   * - LEF with the slow Liberty
+     - openroad, under the same wrapper
+     - One ``BLOCK`` macro, every pin in the Liberty and back, VDD and VSS, arcs timed
+   * - GDS
+     - KLayout
+     - One top cell ``oberalp_tx``, spanning the abstract's outline
+
+``make test-check-views`` plants faults (an SDC with a sourced helper, a misspelt port and a missing
+reference pin, and an abstract without its ``clk`` pin) and passes only if every one is reported.
+
+Pins
+----
+
+Pins sit on the outline's edges, on M4 at the west and east edges and on M5 at the south edge. The
+north edge has none. Positions run from the lower left corner. These figures are read from the base
+revision's abstract by ``make handoff-base``, and the restart revision has the same pins.
+
+.. list-table:: Signal pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+     - Ports
+   * - West
+     - M4
+     - 338
+     - 5.484 to 109.836
+     - ``egress_*``
+   * - East
+     - M4
+     - 390
+     - 5.100 to 82.092
+     - ``lane_valid``, ``lane_data``
+   * - South
+     - M5
+     - 113
+     - 0.780 to 262.380
+     - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``reg_*``, ``scan_*``
+
+.. list-table:: Clock and reset entries, south edge, M5
+   :header-rows: 1
+
+   * - Port
+     - x (um)
+   * - ``reg_rst_n``
+     - 125.676
+   * - ``rst_n``
+     - 125.772
+   * - ``reg_clk``
+     - 125.868
+   * - ``clk``
+     - 131.340
+
+The register port's and scan ports' pins are spread along the whole south edge (``reg_wdata`` from
+0.972 to 262.380 um). Each pin shape is 0.024 um wide and 0.084 um deep. ``figures.txt`` lists the
+span of every bus.
+
+Power
+-----
+
+The supply pins are the block's M8 straps, 16 for VDD and 16 for VSS, each 1.6 um wide, running east
+to west from x = 2.052 to 261.198 um at a pitch of 10.8 um. Each VDD strap lies 3.2 um above a VSS
+strap. Below them the grid has M7 straps 0.544 um wide at 5.4 um, M5 and M6 straps at 5.4 um, M1 and
+M2 rails, and M5 straps at 1.2 um over each register file. The chip's grid should drop onto the M8
+straps from M9 along their whole length. The block uses a via cut pitch of 0.078 um from M6 to M8,
+because the default via arrays break the spacing rules there.
+
+Static IR drop must stay within 3% of 0.7 V on each rail, from the chip's supply to the cells. The
+block's own drop, measured with the supply at its M8 pins, takes about half of that.
+
+.. list-table:: Static IR drop, base revision, 248.2 mW (whole sign-off, e126b75)
+   :header-rows: 1
+
+   * - Rail
+     - Block
+     - Share of 3%
+     - Left to the chip
+   * - VDD
+     - 1.43% (10.0 mV)
+     - 48%
+     - 1.57% (11.0 mV)
+   * - VSS
+     - 1.64% (11.5 mV)
+     - 55%
+     - 1.36% (9.5 mV)
+
+The chip's grid must therefore hold its drop to the block's straps within 1.36% (9.5 mV) on VSS and
+1.57% on VDD at the block's 248.2 mW. The figures rest on 1.5 mW in each 32x46 and 3 mW in each
+128x64 register file, estimates beside the macros' own Liberty power. The restart revision's figures
+come from its own sign-off run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 888.8 ps (1.125 GHz)
+     - Everything but the register-port handshake
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - Register-port handshake, asynchronous to ``clk``
+
+``reg_clk`` has no phase relation to ``clk``. The handshake crosses between the two through
+synchronizers, so the chip can run it from any 250 MHz source and needs no skew between the two
+clocks. Each clock has its own tree inside the block, from its south entry.
+
+The chip must balance its own ``clk`` registers that talk to the block against the block's registers,
+which see the clock later than the ``clk`` pin by the block's insertion delay. The timing views carry
+that delay as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, and their
+clock-to-output arcs include it, so a chip that times the views with propagated clocks sees it. With
+ideal clocks OpenSTA takes the clock tree path back out of those arcs.
+
+.. list-table:: Insertion delay of ``clk`` and ``reg_clk``
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run, commit
+   * - ``clk``, mean at the port registers
+     - 313.9 ps
+     -
+     - whole sign-off, e126b75
+   * - ``clk``, clock tree path in the timing views, early to late
+     - 262.0 to 333.7 ps
+     - 145.4 to 187.5 ps
+     - base views, e126b75
+   * - ``reg_clk``, clock tree path in the timing views, early to late
+     - 52.1 to 60.1 ps
+     - 29.4 to 34.8 ps
+     - base views, e126b75
+
+The view figures are at the smallest input slew in the tables. For example, with ideal wiring to the
+block and ``egress_valid`` launched on the same ``clk`` edge as the one at the block's pin, the fast
+view asks for the input to stay 116.5 ps after that edge (187.1 ps in the slow view), which the chip
+meets by clocking its sender later or by delaying the data.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously, and released through a two-flop synchronizer in
+their own clock domain, so each clock must run for the release to take effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Returns to reset
+   * - ``rst_n``
+     - ``clk``
+     - The core and every register (every port disabled), the rings and contexts. ``egress_ready``,
+       ``egress_credit_valid`` and ``lane_valid`` stay low while it is asserted.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - The register-port handshake only. Traffic and registers are untouched, and an open request is
+       abandoned (its write may or may not have taken effect).
+
+Either reset may be asserted alone, at any time. No order of release is required. A register request
+made while the core is still in reset waits, and ``reg_ack`` rises only once the core is out of
+reset, against the reset registers. A requester that is reset together with ``reg_rst_n`` must drop
+``reg_req`` while ``reg_rst_n`` is low, since a request still high at the release is taken as a new
+one. The usual sequence is to release both resets with both clocks running, then configure through
+the register port.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_mode``
+     - 1
+     - 1 in test, where the reset pins pass their synchronizers and the tester controls the resets
+   * - ``scan_en``
+     - 1
+     - 1 to shift, and the enable of every clock gate's test input
+   * - ``scan_in``
+     - 16
+     - Chain inputs, ``scan_in[n]`` to ``scan_out[n]``
+   * - ``scan_out``
+     - 16
+     - Chain outputs
+
+There are 16 chains of 1,144 or 1,145 flops, stitched by location. One chain holds the ``reg_clk``
+registers first and then ``clk`` registers, with one lockup latch on ``reg_clk`` between the two
+parts. In shift mode (``shift.sdc``) ``scan_en`` and ``scan_mode`` are 1 and both clocks come from the
+tester in phase at 100 MHz. The tester holds both resets released while it clocks. In function both
+``scan_mode`` and ``scan_en`` must be tied or driven to 0.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that the chip may use outside the block. It is counted from
+the mean clock arrival at the block's registers, not from the clock pin, which is what the
+``-reference_pin`` in the SDC files expresses. Every port is timed with a ``BUFx4_ASAP7_75t_R``
+driver and a 5 fF load. The early budget of every port is 0.
+
+.. list-table:: Late budgets, outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - ``func`` input
+     - ``func`` output
+     - ``shift``
+   * - ``egress_*``
+     - West
+     - ``clk``
+     - 445 ps
+     - 445 ps
+     - 4 ns each way
+   * - ``lane_valid``, ``lane_data``
+     - East
+     - ``clk``
+     -
+     - 356 ps
+     - 4 ns
+   * - ``reg_*``
+     - South
+     - ``reg_clk``
+     - 1.8 ns
+     - 1.8 ns
+     - 4 ns each way
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - South
+     - ``clk``
+     - 178 ps
+     - 178 ps
+     - 4 ns each way
+
+For example, at SS the block's ``clk`` registers see an edge 313.9 ps after the ``clk`` pin, so an
+``egress_data`` bit may reach its pin up to 445 ps after that, 758.9 ps after the edge at the pin.
+A lane output is valid at its pin 356 ps before the next edge at the block's registers, and that
+is the time the chip's path from the pin to its register has.
+
+The resets are asynchronous, and each reset pin must reach its synchronizer within one ``clk`` cycle
+(888.8 ps) in ``func``. In ``shift`` a reset pin has 4 ns to its registers and 8 ns to an output,
+because the tester moves the resets only with the clocks stopped and strobes the outputs a shift
+period later.
+
+Keep-outs and layers
+--------------------
+
+The abstract obstructs M1 to M8 over the whole outline, so the chip routes across the block on M9
+only. A chip wire reaches each pin from outside the outline. Inside, signals are routed on M2 to M7
+with the cells' own pins on M1, and the clock trees on M4 to M7. M8 carries the supply straps, and
+M9 is left to the chip.
+
+Estimates
+---------
+
+The register files have a typical Liberty view only. Both timing views of the block read that view,
+under a 10% derate in place of the cells' 5%, so every arc through a register file is an estimate at
+SS and FF. The IR drop rests on estimated register-file power, as noted under Power. The timing views
+leave out the path exceptions that end at a clock (the register-port crossings, the lockup latch and
+the scan inputs into ``reg_clk``), so a chip that times the views sees those paths as ordinary
+single-cycle paths, tighter than the block's constraints.

@@ -56,10 +56,21 @@ lane-underrun flag stays clear.
        unused addresses
    * - ``distances``
      - Traffic patterns on 100GbE and mixed maps that put two slots of one port 1 to 6 cycles apart,
-       with ports leaving and rejoining and a disable swept over 144 moments of one pacer window
+       with ports leaving and rejoining and a disable swept over 144 moments of one pacer window. It
+       ends with 50GbE port 2 enabled at 144 moments of one pacer window, after 100GbE port 0 has
+       rejoined with an odd number of its slots sent (its lane then stops on a half word).
 
-The runs take about 10 s together in the simulator that sign-off uses. ``make bench`` runs them all, and the
+The runs take about 13 s together in the simulator that sign-off uses. ``make bench`` runs them all, and the
 simulator's make include in ``tools/`` also runs them in the four-state simulator.
+
+``make bench`` also binds two checkers (``tb/schedule_checks.sv``) to the calendar and the frame stage.
+``slot_calendar_checks`` asserts that a 50GbE port that wins is outside the grant window in the next
+cycle, and ``frame_stage_checks`` asserts that the state forwarded from one slot to the next is only
+ever taken for an even port. The simulator evaluates concurrent assertions by default, and a failed one
+stops the run. Sign-off's own testbench run can't carry them, because it refuses a ``bind`` into the
+design as reaching inside it. Each checker was seen to fire on a scratch copy of the RTL that breaks
+its fact (the calendar's window kept open after a grant, and a frame stage that forwards to port 3 in
+cycles without a grant).
 
 Unit benches
 ------------
@@ -109,7 +120,9 @@ Gaps
   a probe in a scratch copy of the RTL counted six such grants in that run. The testbench itself can't
   see grants, so it judges those slots only by the codewords that the receiving model checks.
 - The distances run's scenarios depend on cycle timing, so an unrelated change to the testbench can
-  lose the distance-1 grants and the calendar ordering case that catches mutant 28.
+  lose the distance-1 grants and the calendar ordering case that catches mutant 28. The port 2 sweep
+  that catches mutant 104 sets port 0's slot parity itself, but still relies on port 4 keeping the
+  parity it started with.
 - The testbench can't see the ring, so it checks credits plus the blocks not yet seen on the lane
   with a margin; the exact check is the RTL's own assertion that the ring never overflows.
 - ``ERRORED_FRAMES`` saturation and the same-cycle cases of the interface document (a clear or a
@@ -125,7 +138,20 @@ logic. Better tests then caught two survivors (28 by a calendar ordering case in
 request whose fields change while the core is reset), so the testbench now catches 30 of 30 and 17 of
 20. The whole sign-off run on the frozen RTL (c9e58b0, run at commit e126b75) drew the same result, with
 line coverage at 98.6% (1,109 of 1,125) and branch coverage at 97.7% (465 of 476), and no code excluded.
-Three mutants survive, and each is listed here:
+Three mutants survived that run. Mutant 104 is now caught, and the other two rest on a fact of the
+calendar that a checker of ``make bench`` asserts over every testbench run.
+
+Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is
+not counting) lets port 2 win in the first cycle after it is armed, before its reserve is inside the
+window and with a stale pair order. That cycle is taken from a port that may already have waited one.
+With 100GbE port 0 rejoined after an odd number of its slots, 100GbE port 4 is in that position at some
+of port 2's start ticks, and its slot then lands after its deadline. The port 2 sweep at the end of
+``distances`` meets such a start tick at 28 of its 144 moments. In sign-off's mutant draw the run
+fails at the first of them::
+
+   CHECK FAILED at cycle 101992: port 4 frame 17943 (77 bytes,    good) received as 24 bytes with an error block
+
+The draw with this case catches 30 of 30 mutants over all modules and 18 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -138,13 +164,14 @@ Three mutants survive, and each is listed here:
        later
      - The forwarded value is read only when one port is granted in two consecutive cycles. Only a
        50GbE port can have an odd number, and a 50GbE grant lifts that port out of the calendar's window
-       for the next cycle, so bit 0 is always 0 when the value is read.
-   * - 104
-     - ``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0
-     - Inverted for all six ports the change is caught; for port 2 alone it made a grant late in 5 of 72
-       runs of a model of the calendar, and no stimulus for it was found.
+       for the next cycle, so bit 0 is always 0 when the value is read. ``frame_stage_checks`` asserts
+       that the value is never taken for an odd port, and no run of ``make bench`` fires it.
    * - 110
      - ``slot_calendar.sv``: one pair-order comparison inverted
      - The wrong order bit is written only in the cycle after 50GbE port 4 wins, and would be read only if
        port 4 were back in its window one cycle later, which would already be an underrun; the next
-       cycle overwrites it.
+       cycle overwrites it. ``slot_calendar_checks`` asserts for every 50GbE port that it is outside
+       the window in the cycle after its grant, and no run of ``make bench`` fires it.
+
+Both checkers watch only the runs of ``make bench``. Sign-off's testbench and its mutant runs build
+without them, so the two claims are not held by sign-off itself.

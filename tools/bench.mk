@@ -4,7 +4,7 @@ BENCH_BUILD := build/bench
 BENCH_RUNS := workload latency core_reset reg_reset credits errors markers stagger resume registers distances
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := $(wildcard models/*.sv)
-BENCH_TB := tb/oberalp_ref_pkg.sv tb/oberalp_tx_tb.sv
+BENCH_TB := tb/oberalp_ref_pkg.sv tb/schedule_checks.sv tb/oberalp_tx_tb.sv
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v

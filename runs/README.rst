@@ -160,3 +160,13 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - 108,872 cells, 19,833 um2 placed; IR 1.43% and 1.64%; SLVT 4.3%
      - ``2026-12-20-second-signoff.rst``
+   * - Third whole sign-off, under the corrected limits, lock and die-area goal judged
+     - c9e58b0 (``rtl-freeze``), 8f7715b
+     - sign-off, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +11.6
+     - 19
+     - 0
+     - 108,872 cells of 110,000 planned; die 46,200.4 um2; IR 1.43% and 1.64%
+     - ``2026-12-21-third-signoff.rst``

@@ -175,3 +175,133 @@ The draw with this case catches 30 of 30 mutants over all modules and 18 of 20 i
 
 Both checkers watch only the runs of ``make bench``. Sign-off's testbench and its mutant runs build
 without them, so the two claims are not held by sign-off itself.
+
+Restart revision
+----------------
+
+The restart revision's testbench is the base's with the patch ``eco/restart-bench.patch``, which
+``make restart-src`` applies with the RTL patch to a copy (``make restart-bench`` runs it). It adds
+one run, ``+test=restart``, and brings the testbench to its twelve runs. The
+same testbench with the restart revision's patch keeps the eleven base runs as they were, except that
+the registers run now tells the receivers about its two ``PORT_COMMAND`` writes (see below).
+
+Receiver
+~~~~~~~~
+
+The checking receiver of the reference model learns of every restart from the testbench, with the
+access cycle A of the write. It then searches each slot boundary of the codeword in progress whose
+first lane word arrives between A + 10 and A + 18 (the bounds of the specification, Grants around the
+restart) for the marker group of a fresh codeword, before it decodes any bit behind that boundary. A
+boundary with the group ends the cut codeword there. The group at a codeword boundary ends nothing, and
+counts as the restart only when the codeword was not due to carry markers anyway. A restart of a
+stopped port drops what the lanes held of the codeword in progress, and the next enable must start
+codeword 0 at bit 0 of the lane.
+
+While a port may be restarted, the receiver holds each frame until the codeword that holds its last
+block has passed its parity check. At a cut, every held frame and the frame in flight become lost
+frames, with the bytes seen so far. When the cut left part of a data transcoded block unsent, the first
+data transcoded block of the fresh codeword is skipped, since its first 58 bits can come out of the
+descrambler wrong (Port restart in the interface document). Blocks that follow without a start block
+form a lost tail.
+
+At time 0 the restart run also checks the receiver against the transmit model of the reference
+package, which now cuts a codeword after a given number of slots. A codeword with markers and one
+without are cut after each of 0 to 17 slots at both speeds (72 cases), and the receiver must find the
+cut there, with every frame either delivered unchanged or lost as below.
+
+The scoreboard matches lost frames in order against the frames sent. A lost frame must be the start of
+the next frame sent. A tail must be the end of the frame whose start was lost, after exactly the blocks
+that the cut and the skipped block hid, or else the end of the next frame sent with at most the hidden
+blocks and its start block missing. Every other frame must arrive unchanged, so no frame can be lost or
+altered outside these rules.
+
+Access cycle
+~~~~~~~~~~~~
+
+The testbench raises ``reg_req`` for a restart at a falling edge of ``reg_clk``, so the register port
+takes it at the next rising edge. The access is made in the cycle after the third rising edge of
+``clk`` that follows, after the two synchronizer flops and the capture. To place a request on a given
+core cycle, the low phase of ``reg_clk`` before the request is held for whole core cycles. The cut
+positions confirm the cycle: a request stepped by one core cycle moves the count of slots sent before
+the cut by at most one, and never back.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - How it is made and checked
+   * - Every slot position, 100GbE and 50GbE
+     - Restarts of port 0 (100GbE) and port 3 (50GbE) with markers every second codeword, at delays
+       that step through three codewords, until the cut has fallen after each of slots 0 to 15 of a
+       marker codeword and of a plain one, and between two codewords. Later port 4 (100GbE) again
+       under another map
+   * - Each cycle between grants
+     - The same stimulus from reset 21 times, once with ``PORT_COMMAND`` written with 0 and 20 times with
+       a restart of 100GbE port 4 stepped over 20 consecutive cycles. The steps of the count of slots
+       sent before each cut give the grant cycles. Grants 2, 3 and 4 cycles apart must be among them
+   * - Other ports unchanged
+     - In each of those runs, the lane words and ``lane_valid`` of every lane that port 4 does not own
+       equal those of the run without the restart in every cycle. Frames are offered at fixed intervals
+       that never wait for credits, so the beats arrive in the same cycles
+   * - Stopped 100GbE port
+     - Disabled, ``STATUS`` read until it stops, restarted and enabled, until it has been restarted
+       after an odd and after an even number of slots
+   * - Stopped 50GbE port
+     - Port 3 likewise, beside running ports 2 and 4
+   * - Draining port
+     - A restart written right after the disable, and again once ``STATUS`` shows the port stopped
+   * - Several ports in one write, two writes to one port
+     - Ports 0, 2, 3, 4 and 5 at once; port 2 twice back to back
+   * - Register accesses around a restart
+     - Every other register read and written after a ``PORT_COMMAND`` write, while the other ports'
+       receivers keep checking their streams
+   * - Group going idle, port map, resets
+     - Restarts written while the group drains, while it is idle and after a map change; one open
+       through a core reset and one in the first cycle after it; one in the first ``reg_clk`` cycle
+       after a register-port reset
+   * - ``PORT_COMMAND`` read
+     - Reads 0 after reset and after restarts
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Restarts in the slot sweeps (port 0, port 3, port 4)
+     - 81, 63 and 212, with 78, 61 and 194 cuts
+   * - Fresh codeword's first word after the access
+     - 10 to 17 cycles (bounds 10 and 18)
+   * - Slots of port 4 sent before the access, over 20 stepped cycles
+     - 184 to 190, grants 2, 3, 4 and 5 cycles apart
+   * - Stopped 100GbE restarts
+     - 1 after an odd and 3 after an even number of slots
+   * - Frames lost to restarts
+     - 761 of about 5,100
+   * - Run length and CPU time
+     - 75,595 cycles, 2.8 s of Verilator CPU. The twelve runs take about 14 s together
+   * - ``FIGURE restart_first_word_cycles``, a goal of the restart revision's sign-off
+     - 17 (at most 18)
+
+Gaps of the restart run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No restart lands between two grants of one port in consecutive cycles. Such grants follow a disable
+or an enable of another port within a few cycles, while two register accesses are at least 27 core
+cycles apart, so the run counts them but cannot require them. Whether a frame with a block in the
+skipped transcoded block arrives is left open, as the interface allows. The receiver treats that block
+as lost whenever scrambled bits were left unsent, so a frame that would have survived it is not
+checked. A restart of the odd port of a 100GbE pair is only written while the group is idle, never
+while its pair runs. The group going idle, a port stopping and a port being armed are not placed in the
+access cycle itself, and no register-port reset falls in an open ``PORT_COMMAND`` request.
+
+The lane traces of the patched RTL over the sustained workload are compared with the first verified
+release by ``make restart-trace-compare`` (2,221 cycles of lane words equal). Three planted faults of
+the restart (``tests/faults/restart_*.patch``: a residue, a parity and a marker position left
+uncleared) each fail the restart run, and are the sign-off configuration's faults.

@@ -7,6 +7,7 @@ include tools/bench.mk
 include tools/netlist_checks.mk
 include flow/reports.mk
 include eco/restart.mk
+include flow/eco.mk
 
 .PHONY: help unit trace-compare signoff signoff-early ci picture handoff
 

@@ -19,7 +19,8 @@ restart-src: $(RESTART_SRC)/design.json
 restart-synth: $(RESTART_NETLIST)
 
 # The copy's design.json names every file from the project root, as sign-off reads it: the copied
-# ones (rtl/, models/, tb/) inside the copy, the rest where they stand.
+# ones (rtl/, models/, tb/) inside the copy, the rest where they stand. The patched testbench adds the
+# restart run to the base's runs.
 define RESTART_DESIGN
 import json, os, sys
 root, copy = sys.argv[1:3]
@@ -34,6 +35,7 @@ def move(item):
         return os.path.join(copy, item)
     return item
 design = move(json.load(open(os.path.join(root, "design.json"))))
+design["bench"]["plusargs"].append("+test=restart")
 with open(sys.argv[2] + "/design.json", "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")
@@ -79,4 +81,4 @@ RESTART_FILES = python3 -c 'import functools, json, os, sys; \
 restart-bench: $(RESTART_SRC)/design.json
 	$(MAKE) --no-print-directory -C $(OBERALP_ROOT) bench BENCH_BUILD=$(RESTART_BUILD)/bench \
 	  BENCH_RTL="$$($(RESTART_FILES) files)" BENCH_TB="$$($(RESTART_FILES) bench.files)" \
-	  BENCH_MODELS="$$(echo $(RESTART_SRC)/models/*.sv)"
+	  BENCH_MODELS="$$(echo $(RESTART_SRC)/models/*.sv)" BENCH_RUNS="$(BENCH_RUNS) restart"

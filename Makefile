@@ -17,7 +17,10 @@ help:
 	@echo "make trace-compare    lane traces of the sustained workload against the first verified release"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
 	@echo "make signoff-early    early sign-off on the placed design"
-	@echo "make signoff          the layout to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff          both revisions to GDS (the restart revision by its ECO), the whole sign-off"
+	@echo "                      run of each and the project's own checks; signoff-base | signoff-restart one"
+	@echo "make restart-src | restart-synth | restart-bench | restart-trace-compare | restart-final |"
+	@echo "  restart-equivalence   the restart revision: patched copy, synthesis, testbench, traces, ECO, proof"
 	@echo "make check-layout | scan-check | reset-check   the project's own checks of the final layout"
 	@echo "make test-check-layout | test-scan-check | test-reset-check   the same checks on planted faults"
 	@echo "make handoff          GDS, DEF, LEF, Liberty for both corners, netlist, SPEF and an SDC for each mode,"
@@ -37,16 +40,34 @@ trace-compare:
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/oberalp_tx.toml --early $(PLACED_DEF)
 
-# Sign-off, then the checks that it does not make. Every step runs, and any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Sign-off of both revisions, each followed by the checks that it does not make. Every step runs, and
+# any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures. signoff-base and signoff-restart run one revision.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+.PHONY: signoff-base signoff-restart
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-restart || status=1; \
+	exit $$status
+
+signoff-base: final
 	@status=0; \
 	signoff run signoff/oberalp_tx.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
+	exit $$status
+
+signoff-restart: restart-final restart-synth
+	@status=0; \
+	$(MAKE) --no-print-directory restart-equivalence || status=1; \
+	signoff run signoff/oberalp_tx_restart.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory restart-check-layout || status=1; \
+	$(MAKE) --no-print-directory restart-scan-check || status=1; \
+	$(MAKE) --no-print-directory restart-reset-check || status=1; \
 	exit $$status
 
 ci:

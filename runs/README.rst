@@ -170,3 +170,13 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - 108,872 cells of 110,000 planned; die 46,200.4 um2; IR 1.43% and 1.64%
      - ``2026-12-21-third-signoff.rst``
+   * - Restart ECO on the routed base, equivalence step and sign-off's frozen, slack and equiv checks
+     - c9e58b0 with ``eco/restart-rtl.patch``, 99505f1
+     - ECO to GDS, partial sign-off
+     - +28.2
+     - 0
+     - +11.6
+     -
+     - 0
+     - 73 cells added, 0 moved, 4 resized, 6 removed, 149 nets rerouted; equiv time-out
+     - ``2026-12-21-restart-eco.rst``

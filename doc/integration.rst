@@ -149,7 +149,7 @@ because the default via arrays break the spacing rules there.
 Static IR drop must stay within 3% of 0.7 V on each rail, from the chip's supply to the cells. The
 block's own drop, measured with the supply at its M8 pins, takes about half of that.
 
-.. list-table:: Static IR drop, base revision, 248.2 mW (whole sign-off, e126b75)
+.. list-table:: Static IR drop, base revision, 248.2 mW (whole sign-off, 8f7715b)
    :header-rows: 1
 
    * - Rail
@@ -206,15 +206,23 @@ ideal clocks OpenSTA takes the clock tree path back out of those arcs.
    * - ``clk``, mean at the port registers
      - 313.9 ps
      -
-     - whole sign-off, e126b75
+     - whole sign-off, 8f7715b
    * - ``clk``, clock tree path in the timing views, early to late
      - 262.0 to 333.7 ps
      - 145.4 to 187.5 ps
-     - base views, e126b75
+     - base views, layout of 8f7715b
    * - ``reg_clk``, clock tree path in the timing views, early to late
      - 52.1 to 60.1 ps
      - 29.4 to 34.8 ps
-     - base views, e126b75
+     - base views, layout of 8f7715b
+   * - ``clk``, clock tree path in the restart revision's views
+     - 262.1 to 333.7 ps
+     - 145.8 to 187.5 ps
+     - restart views, ECO of 99505f1
+   * - ``reg_clk``, clock tree path in the restart revision's views
+     - 52.1 to 60.1 ps
+     - 29.4 to 34.8 ps
+     - restart views, ECO of 99505f1
 
 The view figures are at the smallest input slew in the tables. For example, with ideal wiring to the
 block and ``egress_valid`` launched on the same ``clk`` edge as the one at the block's pin, the fast

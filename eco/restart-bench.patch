@@ -862,7 +862,19 @@
  
      // A map write while the group runs is refused and flagged
      write_register(ADDRESS_PORT_MAP, 32'h7);
-@@ -2025,6 +2160,429 @@
+@@ -1866,8 +2001,10 @@
+     // Counters count, clear on a write, and saturate
+     item = make_frame(250, 0);
+     item.no_credit = 1;
++    // The frames queued on ports 3 and 5 before the restart go first, and a restarted port's credits
++    // come back later than without it, so the frame may wait for more than 200 cycles.
+     lists[0].offer(item);
+-    wait_sent(item, 200);
++    wait_sent(item, 1000);
+     wait_cycles(10);
+     expect_register(ADDRESS_DROPPED_BEATS, 32'hFFFF, 7, "seven beats to a disabled port");
+     write_register(ADDRESS_DROPPED_BEATS, 0);
+@@ -2025,6 +2162,429 @@
      finish_run();
    endtask
  
@@ -1292,7 +1304,7 @@
    // Run selection
    initial begin
      int seed;
-@@ -2049,6 +2607,8 @@
+@@ -2049,6 +2609,8 @@
      discarded_beats = 0;
      sequence_number = 0;
      narrow_credit_waits = 0;
@@ -1301,7 +1313,7 @@
      start_pointer = 0;
      active_port = -1;
      beat_item = null;
-@@ -2096,6 +2656,8 @@
+@@ -2096,6 +2658,8 @@
        run_registers();
      else if (test_name == "distances")
        run_distances();

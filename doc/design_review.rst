@@ -122,8 +122,8 @@ restart run is the revision's testbench run ``+test=restart``.
        100GbE port served every three cycles zeroes the two fields in different slots
      - serious
      - One decision per port, in the calendar, carried down the pipeline with the slot
-     - Restart run: restart writes in each cycle between two grants of a 100GbE port, at distances 1
-       to 4
+     - Restart run: restart writes in each of 20 consecutive cycles of a 100GbE port, across grants 2,
+       3, 4 and 5 cycles apart. Distance 1 is not reached (a gap of the verification document)
    * - E3
      - ``PORT_COMMAND`` used as a level restarts the port at every later slot. Clearing it needs the
        gated configuration clock, whose write path then reloads the last register named, so a read of
@@ -160,24 +160,23 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The row now treats the second write as a single restart of the port as it is then, with the
        three outcomes
-     - Restart run, case: second restart after the port stopped, and case: second restart after the
-       fresh codeword was wholly granted
+     - Restart run, case: a restart while the port drains, written again once it has stopped. Not
+       tested: a second restart after the fresh codeword was wholly granted
    * - E8
      - ``reg_rst_n`` after the access but before ``reg_ack``, with ``reg_req`` held. After the reset the
        request is passed on again, and the restart is made twice
      - serious
      - The interface asks the requester to drop ``reg_req`` while ``reg_rst_n`` is low, and gives the
        outcomes with and without that
-     - Restart run, case: ``reg_rst_n`` during an open ``PORT_COMMAND`` request, with ``reg_req``
-       dropped and with it held
+     - Not tested: no register-port reset falls in an open ``PORT_COMMAND`` request (a gap of the
+       verification document)
    * - E9
      - Whether ``reg_rst_n`` resets the held write, address and data was not stated, so an abandoned
        write might turn into a restart
      - minor
      - Stated that only the handshake, ``reg_ack``, ``reg_rdata`` and the acknowledge synchronizer are
        reset, and that the held fields change only with a new request. No RTL change
-     - Restart run, case: ``reg_rst_n`` during an open write to another register, with no restart seen
-       on a running port
+     - Not tested: no register-port reset falls in an open write (a gap of the verification document)
    * - E10
      - A port enabled but not yet armed counts as stopped, so a restart empties its FIFOs, which was
        taken to drop granted slots
@@ -185,7 +184,8 @@ restart run is the revision's testbench run ``+test=restart``.
      - Not a fault. A port that is not armed has no slot granted and none in flight, since only an
        armed port is granted slots and a port that was granted one returns to idle only after its last
        whole word. The reason is added to the text
-     - Restart run: meeting case of a port armed at the end of the access cycle
+     - Not tested in the access cycle itself. Restart run, case: stopped ports restarted and then
+       enabled
    * - E11
      - The lane rule said every lane starts with codeword 0, which a base resume and a restart of a
        draining port contradict
@@ -217,7 +217,8 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The specification gives arming at the next start tick after ``port_enable`` rises, within eight
        cycles, and no grant before it. The interface gives the enable-then-restart outcome
-     - Restart run, case: enable then restart of a 100GbE port stopped after an odd number of slots
+     - Not tested: the restart run restarts a stopped port before its enable, as the interface orders
+       it, never after
    * - E15
      - A restart between two codewords was said to change only the marker group, but the group is
        inserted, the codeword takes 4 or 20 fewer blocks and every later block moves
@@ -232,19 +233,20 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The receiver rule covers a marker group before the expected end of a codeword, and the frames
        table covers the second cut codeword
-     - Restart run, case: two restarts of a running 50GbE and 100GbE port a few slots apart, with frames
-       lost only in the two cut codewords
+     - Restart run, case: two writes to one running port back to back, with frames lost only as the
+       interface allows. One port and one speed only
    * - E17
      - The access address is bits 7 to 2 of ``reg_addr``, so byte addresses 0x10 to 0x13 all restart,
        which was not stated
      - minor
      - Stated in the specification and as a meeting case
-     - Restart run, case: ``PORT_COMMAND`` written at byte address 0x13
+     - Not tested: the restart run writes ``PORT_COMMAND`` at byte address 0x10 only. The base run
+       ``registers`` tests that bits 1 and 0 of the address are ignored for other registers
    * - E18
      - Whether the reserve of a stopped port counts the half word that the restart empties was not
        stated
      - minor
      - Stated that the reserve is loaded afresh at arming and never counted the half word, and that the
        half phase is cleared with the FIFO. No RTL change
-     - Restart run, case: 100GbE port stopped after an odd number of slots, restarted and enabled again
-       under full load, with no underrun
+     - Restart run, case: a stopped 100GbE port restarted after odd and even numbers of slots and enabled
+       again beside running ports, with every lane word checked by the receiving model

@@ -299,7 +299,11 @@ skipped transcoded block arrives is left open, as the interface allows. The rece
 as lost whenever scrambled bits were left unsent, so a frame that would have survived it is not
 checked. A restart of the odd port of a 100GbE pair is only written while the group is idle, never
 while its pair runs. The group going idle, a port stopping and a port being armed are not placed in the
-access cycle itself, and no register-port reset falls in an open ``PORT_COMMAND`` request.
+access cycle itself, and no register-port reset falls in an open ``PORT_COMMAND`` request. No register-port
+reset falls in an open write to another register either. Three cases of the review table have no test
+yet: a second restart after the fresh codeword was wholly granted, a restart written after the enable
+of a stopped 100GbE port (the run restarts it before the enable, as the interface orders), and a
+``PORT_COMMAND`` write at byte address 0x13.
 
 The lane traces of the patched RTL over the sustained workload are compared with the first verified
 release by ``make restart-trace-compare`` (2,221 cycles of lane words equal). Three planted faults of

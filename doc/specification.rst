@@ -756,8 +756,15 @@ traces then equal those of the first verified release.
 Construction
 ~~~~~~~~~~~~
 
-The revision is an ECO on the frozen, routed base. No register is added or removed in the netlist, and
-the gates come from the spare cells already placed.
+The revision is an ECO on the frozen, routed base (``flow/eco.tcl``). No register is added or removed
+in the netlist. The decode in the register file takes 11 of the spare cells placed beside it, and the
+other new cells are placed beside the registers that they clear, in free sites, with every other cell
+held in place. In the base netlist the clear of the codeword fields, the half-word phase and the lane
+pointers comes from the inverted output of ``group_idle`` through a tree of buffers, and from one gate
+that joins it with the core reset. The ECO traces that tree to its leaf pins, sorts each leaf by the
+registers that its cone reaches, moves 177 leaf pins to the new per-port and per-lane clears, and copies
+the three gates whose cones reach more than one port. It adds 73 cells and moves none
+(``runs/2026-12-21-restart-eco.rst``).
 
 .. list-table:: Changes to the netlist
    :header-rows: 1
@@ -781,8 +788,10 @@ the gates come from the spare cells already placed.
      - Nothing, since ``restart_request`` and ``restart_strobe`` had no cells
 
 The new paths start at the access registers on the south edge and end at the synchronous clears in the
-calendar and in the distributor at the east edge. Each is a single-cycle path of ``clk``. The
-equivalence check compares the ECO netlist with the revised RTL, flop for flop.
+calendar and in the distributor at the east edge. Each is a single-cycle path of ``clk``. On the global
+routes the lane clears first missed setup by 59.6 ps, and one buffer and four resized cells brought the
+design back to the base's slack. The equivalence step proves the ECO netlist equal to the resynthesized
+patched RTL.
 
 Design decisions
 ~~~~~~~~~~~~~~~~

@@ -265,6 +265,17 @@ Cases
        after a register-port reset
    * - ``PORT_COMMAND`` read
      - Reads 0 after reset and after restarts
+   * - Byte address 0x13
+     - Restarts written to 0x13 must cut a codeword of port 3 and of port 0 like writes to 0x10, and
+       0x13 reads 0
+   * - A second restart after the fresh codeword
+     - Pairs of restarts of port 0 and port 3, the second 56 to 232 cycles after the first, must cut a
+       later codeword after at least 12 slot positions, and insert a marker group at the boundary right
+       after the fresh codeword without losing a frame other than the pending tail of the first cut
+   * - Register-port reset in an open write
+     - The reset is stepped by 0.7 ns through 24 open ``MARKER_SPACING`` writes and 8 ``ERRORED_FRAMES``
+       clears whose data has bits 5 to 0 set. The register must read back its old or its new value (both
+       occur for ``MARKER_SPACING``), and no receiver may see a restart
 
 Figures
 ~~~~~~~
@@ -283,9 +294,10 @@ Figures
    * - Stopped 100GbE restarts
      - 1 after an odd and 3 after an even number of slots
    * - Frames lost to restarts
-     - 761 of about 5,100
+     - 828
    * - Run length and CPU time
-     - 75,595 cycles, 2.8 s of Verilator CPU. The twelve runs take about 14 s together
+     - 84,009 cycles, 3 to 4 s of Verilator CPU on a loaded machine. The twelve runs take about 14 to
+       20 s together
    * - ``FIGURE restart_first_word_cycles``, a goal of the restart revision's sign-off
      - 17 (at most 18)
 
@@ -299,11 +311,12 @@ skipped transcoded block arrives is left open, as the interface allows. The rece
 as lost whenever scrambled bits were left unsent, so a frame that would have survived it is not
 checked. A restart of the odd port of a 100GbE pair is only written while the group is idle, never
 while its pair runs. The group going idle, a port stopping and a port being armed are not placed in the
-access cycle itself, and no register-port reset falls in an open ``PORT_COMMAND`` request. No register-port
-reset falls in an open write to another register either. Three cases of the review table have no test
-yet: a second restart after the fresh codeword was wholly granted, a restart written after the enable
-of a stopped 100GbE port (the run restarts it before the enable, as the interface orders), and a
-``PORT_COMMAND`` write at byte address 0x13.
+access cycle itself, and no register-port reset falls in an open ``PORT_COMMAND`` request. A restart
+written after the enable of a stopped 100GbE port has no test (the run restarts it before the enable,
+as the interface orders). The ``ERRORED_FRAMES`` trials of the register-port reset can't tell a kept
+count from a cleared one, because the count is 0 at that point of the run. A marker group inserted
+after a later codeword than the fresh one is not reached, since at a marker spacing of 2 that boundary
+always opens a marker codeword.
 
 The lane traces of the patched RTL over the sustained workload are compared with the first verified
 release by ``make restart-trace-compare`` (2,221 cycles of lane words equal). Three planted faults of

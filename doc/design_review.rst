@@ -160,8 +160,8 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The row now treats the second write as a single restart of the port as it is then, with the
        three outcomes
-     - Restart run, case: a restart while the port drains, written again once it has stopped. Not
-       tested: a second restart after the fresh codeword was wholly granted
+     - Restart run, cases: a restart while the port drains, written again once it has stopped, and
+       pairs of restarts of a running port with the second after the fresh codeword
    * - E8
      - ``reg_rst_n`` after the access but before ``reg_ack``, with ``reg_req`` held. After the reset the
        request is passed on again, and the restart is made twice
@@ -176,7 +176,8 @@ restart run is the revision's testbench run ``+test=restart``.
      - minor
      - Stated that only the handshake, ``reg_ack``, ``reg_rdata`` and the acknowledge synchronizer are
        reset, and that the held fields change only with a new request. No RTL change
-     - Not tested: no register-port reset falls in an open write (a gap of the verification document)
+     - Restart run, case: a register-port reset stepped through open ``MARKER_SPACING`` and
+       ``ERRORED_FRAMES`` writes whose data has bits 5 to 0 set, with no restart seen on a running port
    * - E10
      - A port enabled but not yet armed counts as stopped, so a restart empties its FIFOs, which was
        taken to drop granted slots
@@ -240,8 +241,7 @@ restart run is the revision's testbench run ``+test=restart``.
        which was not stated
      - minor
      - Stated in the specification and as a meeting case
-     - Not tested: the restart run writes ``PORT_COMMAND`` at byte address 0x10 only. The base run
-       ``registers`` tests that bits 1 and 0 of the address are ignored for other registers
+     - Restart run, case: restarts written at byte address 0x13
    * - E18
      - Whether the reserve of a stopped port counts the half word that the restart empties was not
        stated

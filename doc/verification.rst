@@ -270,8 +270,10 @@ Cases
        0x13 reads 0
    * - A second restart after the fresh codeword
      - Pairs of restarts of port 0 and port 3, the second 56 to 232 cycles after the first, must cut a
-       later codeword after at least 12 slot positions, and insert a marker group at the boundary right
-       after the fresh codeword without losing a frame other than the pending tail of the first cut
+       later codeword after at least 12 slot positions on each port. At least one pair of the two ports
+       must insert a marker group at the boundary right after the fresh codeword, and such a pair may
+       lose no frame other than the pending tail of the first cut. Which pairs reach the boundary
+       moves by a cycle with the register port's synchronizer, so one port alone may miss it
    * - Register-port reset in an open write
      - The reset is stepped by 0.7 ns through 24 open ``MARKER_SPACING`` writes and 8 ``ERRORED_FRAMES``
        clears whose data has bits 5 to 0 set. The register must read back its old or its new value (both

@@ -180,3 +180,13 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - 73 cells added, 0 moved, 4 resized, 6 removed, 149 nets rerouted; equiv time-out
      - ``2026-12-21-restart-eco.rst``
+   * - Whole sign-off of the restart revision, ``make signoff-restart`` from a clean worktree
+     - c9e58b0 with ``eco/restart-rtl.patch``, 29ccd79
+     - ECO to GDS, sign-off, SIGNOFF OPEN (equiv pending, 'tool:')
+     - +28.2
+     - 0
+     - +11.6
+     -
+     - 0
+     - 126,096 placed cells, 73 added by the ECO; IR 1.43% and 1.64%
+     - ``2026-12-21-restart-signoff.rst``

@@ -167,8 +167,8 @@ block's own drop, measured with the supply at its M8 pins, takes about half of t
 
 The chip's grid must therefore hold its drop to the block's straps within 1.36% (9.5 mV) on VSS and
 1.57% on VDD at the block's 248.2 mW. The figures rest on 1.5 mW in each 32x46 and 3 mW in each
-128x64 register file, estimates beside the macros' own Liberty power. The restart revision's figures
-come from its own sign-off run.
+128x64 register file, estimates beside the macros' own Liberty power. The restart revision's whole
+sign-off (29ccd79) measured the same drop, 1.43% on VDD and 1.64% on VSS at 248.2 mW.
 
 Clocks
 ------

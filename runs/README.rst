@@ -190,3 +190,14 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - 126,096 placed cells, 73 added by the ECO; IR 1.43% and 1.64%
      - ``2026-12-21-restart-signoff.rst``
+   * - Base sign-off with the release bars, ``make signoff-base SIGNOFF_FLAGS=--release`` from a clean
+       worktree
+     - c9e58b0 (``rtl-freeze``), 255a54e
+     - sign-off, SIGNOFF PASS under the release bars, record compared
+     - +28.2
+     - 0
+     - +11.6
+     - 19
+     - 0
+     - as the third whole sign-off
+     - ``2026-12-21-base-release-signoff.rst``

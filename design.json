@@ -65,7 +65,8 @@
       "+test=stagger",
       "+test=resume",
       "+test=registers",
-      "+test=distances"
+      "+test=distances",
+      "+test=same_cycle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -303,10 +303,11 @@ Requests that meet
    * - ``PORT_MAP`` written while the group is not idle
      - The write is ignored and ``STATUS`` bit 17 is set
    * - ``PORT_ENABLE`` written during traffic
-     - Takes effect for each port at its next grant; a disable drops the beats accepted from the
-       cycle after the write lands
-   * - A beat accepted in the cycle a disable of its port lands
-     - Dropped and counted
+     - Takes effect for each port at its next grant. A disable drops the beats accepted from the
+       cycle after the write's access cycle
+   * - A beat accepted in the access cycle of a disable of its port
+     - Sent, since ``port_enable`` is loaded at the edge that ends the access cycle. A beat in the next
+       cycle is dropped and counted
    * - A credit returned in the cycle a beat of the same port is accepted
      - Both count; the order is free
    * - ``MARKER_SPACING`` written during traffic

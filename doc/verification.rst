@@ -59,18 +59,78 @@ lane-underrun flag stays clear.
        with ports leaving and rejoining and a disable swept over 144 moments of one pacer window. It
        ends with 50GbE port 2 enabled at 144 moments of one pacer window, after 100GbE port 0 has
        rejoined with an odd number of its slots sent (its lane then stops on a half word).
+   * - ``same_cycle``
+     - Register writes placed on the core cycle of an event (Same-cycle cases below): counter clears
+       against counts, a disable against the beats of a frame, sticky ``STATUS`` bits cleared while the
+       group runs. ``ERRORED_FRAMES`` taken to saturation and cleared again
 
-The runs take about 13 s together in the simulator that sign-off uses. ``make bench`` runs them all, and the
+The runs take about 25 s together in the simulator that sign-off uses. ``make bench`` runs them all, and the
 simulator's make include in ``tools/`` also runs them in the four-state simulator.
 
-``make bench`` also binds two checkers (``tb/schedule_checks.sv``) to the calendar and the frame stage.
-``slot_calendar_checks`` asserts that a 50GbE port that wins is outside the grant window in the next
-cycle, and ``frame_stage_checks`` asserts that the state forwarded from one slot to the next is only
-ever taken for an even port. The simulator evaluates concurrent assertions by default, and a failed one
-stops the run. Sign-off's own testbench run can't carry them, because it refuses a ``bind`` into the
-design as reaching inside it. Each checker was seen to fire on a scratch copy of the RTL that breaks
-its fact (the calendar's window kept open after a grant, and a frame stage that forwards to port 3 in
-cycles without a grant).
+``make bench`` also binds three checkers (``tb/schedule_checks.sv``) to the calendar, the frame stage
+and the register file. ``slot_calendar_checks`` asserts that a 50GbE port that wins is outside the grant
+window in the next cycle, ``frame_stage_checks`` asserts that the state forwarded from one slot to the
+next is only ever taken for an even port, and ``register_file_checks`` asserts that a ``STATUS`` write
+that clears bit 17 or 18 leaves it clear in the next cycle. The simulator evaluates concurrent
+assertions by default, and a failed one stops the run. Sign-off's own testbench run can't carry them,
+because it refuses a ``bind`` into the design as reaching inside it. Each checker was seen to fire on a
+scratch copy of the RTL that breaks its fact (the calendar's window kept open after a grant, a frame
+stage that forwards to port 3 in cycles without a grant, a map write flag set by any write while the
+group runs, and an underrun flagged at every pacer tick).
+
+Same-cycle cases
+~~~~~~~~~~~~~~~~
+
+The interface document gives the outcome when a register write meets an event in one core cycle
+(Requests that meet). The testbench can't see that cycle, so ``same_cycle`` places the write on it and
+shows from the ports that it did. A rising edge of ``reg_clk`` is first aligned to 0.3 of a core cycle
+after a ``clk`` edge, and the low phase before the request is then held for whole core cycles, one more
+for each step. The access is made in the cycle after the third ``clk`` edge that follows the ``reg_clk``
+edge that takes the request, as in the specification's table of the register request. Every trial
+starts from a reset of both domains with the same stimulus, so a read and a write with the same step
+are made in the same cycle, and the run checks that a request stepped by n cycles is made n cycles
+later.
+
+A counter is first read at consecutive steps. Two neighbouring reads differ by one exactly when the
+counter counted in the access cycle of the first, since the read returns the count before that cycle.
+A clear at the same step must then leave the events after that cycle only, which is one fewer than if
+the count won. For ``DROPPED_BEATS`` the events are beats to disabled port 0 in every cycle but two, and
+the ten clears fall on eight counting cycles and on the two of the gap. For ``ERRORED_FRAMES`` the
+events are the ends of 60-byte frames marked ``egress_error`` on all six ports, and at least one of the
+eight clears must meet a count (three do).
+
+A disable of port 0 is written at six consecutive cycles while the 21 beats of an 840-byte frame arrive,
+one a cycle. ``port_enable`` is loaded at the edge that ends the access cycle, so the interface gives
+the beat accepted in the access cycle as sent and the one in the next cycle as dropped. Exactly the
+beats accepted from that next cycle on must be dropped and counted.
+
+Neither sticky bit of ``STATUS`` can meet its event in a clear. A refused map write is itself a
+register access, and the register port makes one access at a time. The lanes never underrun, which the
+distributor asserts. ``register_file_checks`` holds both facts, and the run clears both bits four
+times while the group runs, each time after a refused map write.
+
+Last, ``ERRORED_FRAMES`` is taken to saturation with 60-byte frames marked ``egress_error`` on all six
+ports, about one every 2.9 cycles. While frames flow, each read must lie between the errored frames seen
+on the lanes and those offered. With traffic at rest it must equal the frames seen, just above 60,000,
+at 65,534 and at 65,535, and it stays at 0xFFFF over twelve more. A write then clears it, and it counts
+three more from zero. ``DROPPED_BEATS`` reaches saturation in ``registers``, after 65,540 beats to a
+disabled port.
+
+.. list-table:: Same-cycle run
+   :header-rows: 1
+
+   * - Part
+     - Content
+     - Core cycles
+   * - Trials
+     - 21 for ``DROPPED_BEATS``, 17 for ``ERRORED_FRAMES``, 6 disables, one for the sticky bits
+     - 21,959
+   * - Saturation
+     - 65,550 errored frames
+     - 189,172
+   * - Whole run
+     -
+     - 211,423, about 10 s of CPU in the simulator that sign-off uses
 
 Unit benches
 ------------
@@ -125,9 +185,14 @@ Gaps
   parity it started with.
 - The testbench can't see the ring, so it checks credits plus the blocks not yet seen on the lane
   with a margin; the exact check is the RTL's own assertion that the ring never overflows.
-- ``ERRORED_FRAMES`` saturation and the same-cycle cases of the interface document (a clear or a
-  disable in the cycle of an event) are not tested: the testbench can't place a register write on
-  a given core cycle.
+- The same-cycle run takes the access cycle from the specification's table of the register request,
+  since no port shows it. Which beat meets a disable rests on our reading that the disable lands at
+  the edge that ends the access cycle. If the interface means the access cycle itself, the block
+  misses it, because the beat accepted in the access cycle is kept.
+- Each same-cycle case is met from one stimulus only, at a few consecutive cycles. The sticky-bit
+  cases rest on ``register_file_checks``, which only ``make bench`` binds.
+- ``DROPPED_BEATS`` saturation is checked by one read at 0xFFFF after 65,540 beats, with no exact read
+  just below it and no clear after it.
 - A frame shorter than 60 bytes, which the interface forbids, stalls its port.
 
 Mutants
@@ -181,8 +246,8 @@ Restart revision
 
 The restart revision's testbench is the base's with the patch ``eco/restart-bench.patch``, which
 ``make restart-src`` applies with the RTL patch to a copy (``make restart-bench`` runs it). It adds
-one run, ``+test=restart``, and brings the testbench to its twelve runs. The
-same testbench with the restart revision's patch keeps the eleven base runs as they were, except that
+one run, ``+test=restart``, and brings the testbench to its thirteen runs. The
+same testbench with the restart revision's patch keeps the twelve base runs as they were, except that
 the registers run now tells the receivers about its two ``PORT_COMMAND`` writes (see below).
 
 Receiver
@@ -298,8 +363,8 @@ Figures
    * - Frames lost to restarts
      - 828
    * - Run length and CPU time
-     - 84,009 cycles, 3 to 4 s of Verilator CPU on a loaded machine. The twelve runs take about 14 to
-       20 s together
+     - 84,009 cycles, 3 to 4 s of Verilator CPU on a loaded machine. The thirteen runs take 31 to 33 s
+       together
    * - ``FIGURE restart_first_word_cycles``, a goal of the restart revision's sign-off
      - 17 (at most 18)
 

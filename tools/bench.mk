@@ -1,7 +1,7 @@
 # Testbench runs of oberalp_tx: every run in Verilator (bench) and in Poppy (bench-poppy)
 
 BENCH_BUILD := build/bench
-BENCH_RUNS := workload latency core_reset reg_reset credits errors markers stagger resume registers distances
+BENCH_RUNS := workload latency core_reset reg_reset credits errors markers stagger resume registers distances same_cycle
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := $(wildcard models/*.sv)
 BENCH_TB := tb/oberalp_ref_pkg.sv tb/schedule_checks.sv tb/oberalp_tx_tb.sv

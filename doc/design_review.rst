@@ -123,7 +123,10 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - One decision per port, in the calendar, carried down the pipeline with the slot
      - Restart run: restart writes in each of 20 consecutive cycles of a 100GbE port, across grants 2,
-       3, 4 and 5 cycles apart. Distance 1 is not reached (a gap of the verification document)
+       3, 4 and 5 cycles apart. Distance 1 can't be reached from the register port, and
+       ``restart_checks`` of ``make restart-bench`` asserts that no restart falls there. Run
+       ``restart_grants``: port 4 restarted at the next access after disables, one of which gives it
+       grants one cycle apart
    * - E3
      - ``PORT_COMMAND`` used as a level restarts the port at every later slot. Clearing it needs the
        gated configuration clock, whose write path then reloads the last register named, so a read of
@@ -168,8 +171,9 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The interface asks the requester to drop ``reg_req`` while ``reg_rst_n`` is low, and gives the
        outcomes with and without that
-     - Not tested: no register-port reset falls in an open ``PORT_COMMAND`` request (a gap of the
-       verification document)
+     - Requests run (``+test=restart_requests``): a register-port reset stepped by 0.7 ns through 24
+       open ``PORT_COMMAND`` writes of ports 0 and 3, with ``reg_req`` dropped in the reset and with it
+       held, and the restarts that each receiver finds counted against the two outcomes
    * - E9
      - Whether ``reg_rst_n`` resets the held write, address and data was not stated, so an abandoned
        write might turn into a restart
@@ -185,8 +189,10 @@ restart run is the revision's testbench run ``+test=restart``.
      - Not a fault. A port that is not armed has no slot granted and none in flight, since only an
        armed port is granted slots and a port that was granted one returns to idle only after its last
        whole word. The reason is added to the text
-     - Not tested in the access cycle itself. Restart run, case: stopped ports restarted and then
-       enabled
+     - The register port can't reach the cycle that arms or stops the port or idles the group, and
+       ``restart_checks`` of ``make restart-bench`` asserts that no restart falls there. Run
+       ``restart_grants``: restarts at the next access before and after each of these. Restart run,
+       case: stopped ports restarted and then enabled
    * - E11
      - The lane rule said every lane starts with codeword 0, which a base resume and a restart of a
        draining port contradict
@@ -218,8 +224,10 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The specification gives arming at the next start tick after ``port_enable`` rises, within eight
        cycles, and no grant before it. The interface gives the enable-then-restart outcome
-     - Not tested: the restart run restarts a stopped port before its enable, as the interface orders
-       it, never after
+     - Requests run (``+test=restart_requests``): restarts of stopped 100GbE port 0 written right after
+       its enable at 17 steps of a core cycle, after odd and even numbers of slots, with the kept half
+       word checked by the receiver. A checker bound in ``make restart-bench`` asserts arming within
+       seven cycles of the enable and no restart before it
    * - E15
      - A restart between two codewords was said to change only the marker group, but the group is
        inserted, the codeword takes 4 or 20 fewer blocks and every later block moves

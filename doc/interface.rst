@@ -472,8 +472,9 @@ Requests that meet a restart
    * - A restart written after an enable of the stopped port
      - The port is armed within eight core cycles of the enable's access, and the next access comes
        later, so the restart finds the port running. Its lane FIFOs are kept, and a 100GbE port that
-       stopped after an odd number of slots sends its 32 kept bits ahead of the fresh codeword, which
-       starts at bit 32. Software avoids this by restarting before the enable
+       stopped after an odd number of slots sends its 32 kept bits first. The fresh codeword then starts
+       as for any running port, at bit 0 or bit 32 by the number of slots sent since the FIFOs were last
+       emptied. Software avoids this by restarting before the enable
    * - Two restart writes of one port
      - Each acts at its own access, as a single restart of the port as it is then. The register port
        passes on at most one request in seven ``reg_clk`` cycles, so two accesses are at least 30 core

@@ -246,9 +246,11 @@ Restart revision
 
 The restart revision's testbench is the base's with the patch ``eco/restart-bench.patch``, which
 ``make restart-src`` applies with the RTL patch to a copy (``make restart-bench`` runs it). It adds
-one run, ``+test=restart``, and brings the testbench to its thirteen runs. The
-same testbench with the restart revision's patch keeps the twelve base runs as they were, except that
-the registers run now tells the receivers about its two ``PORT_COMMAND`` writes (see below).
+three runs, ``+test=restart``, ``+test=restart_requests`` and ``+test=restart_grants``, and brings
+the testbench to fifteen runs. The same testbench with the restart revision's patch keeps the twelve
+base runs as they were, except that the registers run now tells the receivers about its two
+``PORT_COMMAND`` writes (see below). ``make restart-bench`` also compiles ``tb/schedule_checks.sv`` as
+patched, so the base's three checkers and the revision's two are bound into the RTL in all fifteen runs.
 
 Receiver
 ~~~~~~~~
@@ -318,14 +320,16 @@ Cases
    * - Stopped 50GbE port
      - Port 3 likewise, beside running ports 2 and 4
    * - Draining port
-     - A restart written right after the disable, and again once ``STATUS`` shows the port stopped
+     - A restart written right after the disable, and again once ``STATUS`` shows the port stopped. The
+       first access already finds the port stopped (Restarts near state changes)
    * - Several ports in one write, two writes to one port
      - Ports 0, 2, 3, 4 and 5 at once; port 2 twice back to back
    * - Register accesses around a restart
      - Every other register read and written after a ``PORT_COMMAND`` write, while the other ports'
        receivers keep checking their streams
    * - Group going idle, port map, resets
-     - Restarts written while the group drains, while it is idle and after a map change; one open
+     - Restarts written at the next access after every port is disabled (the group is idle by then),
+       while it is idle and after a map change; one open
        through a core reset and one in the first cycle after it; one in the first ``reg_clk`` cycle
        after a register-port reset
    * - ``PORT_COMMAND`` read
@@ -363,27 +367,210 @@ Figures
    * - Frames lost to restarts
      - 828
    * - Run length and CPU time
-     - 84,009 cycles, 3 to 4 s of Verilator CPU on a loaded machine. The thirteen runs take 31 to 33 s
+     - 84,009 cycles, 3 to 5 s of Verilator CPU on a loaded machine. The fifteen runs take about 40 s
        together
    * - ``FIGURE restart_first_word_cycles``, a goal of the restart revision's sign-off
      - 17 (at most 18)
 
+Restarts near state changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some cycles can't hold a restart's access, because the register port can't place one there. A port is
+granted in two consecutive cycles when a disable frees the slot that the disabled port would have
+taken. A 100GbE port is then granted at a reserve of 3173 or less with its half-word phase clear, so it
+is still inside the window after the grant. A simulation of the calendar alone, over every port map with
+enables and disables at random moments at least 30 cycles apart, found such pairs only in the first three
+cycles after a bit of ``port_enable`` fell. In the same simulation a port stopped at most 14 cycles after
+its ``port_enable`` fell, was armed at most 6 cycles after it rose, and the group went idle at most 16
+cycles after the last fall. Two register accesses are at least 30 core cycles apart (Requests that meet
+a restart, in the interface document). So no restart falls between two grants one cycle apart, nor in
+the cycle in which its port stops or is armed or the group goes idle, and none finds a disabled port
+still draining.
+
+``make restart-bench`` binds ``restart_checks`` (``tb/schedule_checks.sv``) to the calendar, beside the
+base's two checkers, and so asserts the following over every run of the revision. Each assertion was seen
+to fire on a scratch copy of the patched RTL that breaks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Assertion
+     - Scratch copy that fires it
+   * - A restart comes at least 28 cycles after ``port_enable`` last changed
+     - ``restart`` held for 96 cycles after its access
+   * - The second of two grants of one port in consecutive cycles comes at most 4 cycles after a bit of
+       ``port_enable`` fell
+     - A 100GbE port's window left open after its grant
+   * - No restart of a port falls between two of its grants one cycle apart
+     - The same
+   * - No restart falls in the last cycle in which its port runs, nor in the cycle that arms it
+     - ``restart`` held for 96 cycles after its access
+   * - No restart falls in the first cycle of ``group_idle``
+     - The same
+   * - No restart finds its port running with its enable cleared
+     - The same
+
+The run ``+test=restart_grants`` makes the restarts that come nearest to those cycles. 100GbE ports 0 and
+4 and 50GbE ports 2 and 3 send short frames at a marker spacing of 3. The bench writes ``PORT_ENABLE``
+through a placed request as it does a restart, so it knows the access cycle of both. The stop, arming
+and idle cases make their two accesses in both orders, four times, with the second access delayed by 0
+to 3 core cycles. A port is drained before it is disabled, so that no frame is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - How it is made and checked
+   * - Grants one cycle apart
+     - Port 0 is disabled at 18 moments four cycles apart and port 4 is restarted at the next access. The
+       disable at the 17th moment gives port 4 two grants, 1 and 2 cycles after its access. A probe in a
+       scratch copy of the RTL found them, since the bench can't see grants. The receivers check every
+       cut and fresh codeword
+   * - Port stopping
+     - Port 0 is disabled and restarted at the next access, which must come after the stop, the cycle
+       before its last lane word. The next enable must start codeword 0 at bit 0. Then the running port
+       is restarted and disabled at the next access
+   * - Port armed
+     - Port 3 is enabled and restarted at the next access. Its arming tick, the tenth tick before its
+       first lane word, must come within eight cycles after the enable's access and before the restart,
+       which then cuts a codeword of a running port. Then the stopped port is restarted and enabled at
+       the next access, with the same bound on arming
+   * - Group going idle
+     - Every port is disabled and restarted at the next access, which must come after the last lane word,
+       and then restarted and disabled at the next access. Both times ``STATUS`` must show the group idle
+       and every port must start again at codeword 0
+
+The run's checks fail on a scratch copy whose calendar sees ``port_enable`` 64 cycles late:
+
+::
+
+   CHECK FAILED at cycle 11640: restart of port 0 at 11601, not after its stop at 11626
+   CHECK FAILED at cycle 15675: port 3 armed at 15640, not within eight cycles of its enable at 15570
+   CHECK FAILED at cycle 15675: restart of port 3 at 15619, not after its arming at 15640
+   CHECK FAILED at cycle 25329: restart at 25291 before the last lane word at 25317
+
+The bench waits four ``reg_clk`` cycles before each placed request, as the restart run does, so its
+restarts come about 20 cycles later than the register port would allow. The figures below are those
+distances.
+
+.. list-table:: Figures of the restart_grants run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Restart of port 4 after the access that disabled port 0
+     - 49 to 50 cycles
+   * - Restart of port 0 after its stop, and its stop after a restart
+     - 39 to 42 and 58 to 62 cycles
+   * - Restart of port 3 after its arming, and its arming after a restart
+     - 46 to 50 and 52 to 57 cycles
+   * - Restart after the last lane word of the group, and that word after a restart
+     - 37 to 40 and 65 to 66 cycles
+   * - Frames lost to restarts
+     - 44
+   * - Run length and CPU time
+     - 24,873 cycles, 1.1 to 1.5 s of Verilator CPU
+
+Requests run
+~~~~~~~~~~~~
+
+The requests run (``+test=restart_requests``) takes the cases where a restart meets an enable, a
+register-port reset or a running pair. It runs 100GbE port 0 beside 50GbE ports 2 to 5 at the reset
+marker spacing, so that every restart of a running port shows on its lanes as a cut or as an inserted
+marker group, and it ends with replays from reset like the restart run's.
+
+Where a restart may or may not be made, the testbench tells the receiver of it at the access cycle it
+would have, and the receiver treats it as it treats a marker group at a codeword boundary that was due
+anyway. A window without a fresh codeword is then not a failure. A restart that does show must still
+fall in its window, and one that the testbench did not announce fails the decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - How it is made and checked
+   * - Restart after an enable
+     - Port 0 is drained, disabled, read until ``STATUS`` shows it stopped, and enabled again. The
+       restart is written as early as the register port allows after the enable, one core cycle later at
+       each step. The receiver is told of a restart of a running port, so it must find the fresh codeword
+       on the stream that carries on from the stop, with the 32 bits kept after an odd number of slots
+       sent first. The steps go on (at least 16, at most 32) until the port has stopped after an even
+       number of slots, and after an odd number with the fresh codeword at bit 0 and at bit 32 of its
+       lane word
+   * - Enable to arming
+     - ``slot_calendar_restart_checks``, bound into the calendar in ``make restart-bench``, asserts in
+       every run that a port enabled while stopped is armed by the seventh cycle with its enable set,
+       and that no restart of it comes before
+   * - Register-port reset in a restart
+     - ``reg_rst_n`` falls 0.3 to 16.4 ns after ``reg_req`` rises, in steps of 0.7 ns, in 24 open
+       ``PORT_COMMAND`` writes of ports 0 and 3, once with ``reg_req`` dropped while ``reg_rst_n`` is low
+       and once with it held through the reset. The first access is announced as one that may not
+       show, and the held request's second access, three ``clk`` cycles after the third ``reg_clk`` edge
+       after the reset, as one that must. The restarts that each receiver finds are counted: ports 0 and
+       3 must see none or one when the request is dropped and one or two when it is held, and the other
+       ports none. Both outcomes must occur in each half
+   * - Odd port of a running pair
+     - Under the map of the restart run's replays (100GbE ports 0 and 4), ``PORT_COMMAND`` is written for
+       odd port 1 and for odd port 5, each at six consecutive core cycles, from reset with the same
+       stimulus. The other ports' lanes are compared with the run that writes ``PORT_COMMAND`` with 0 as
+       in the restart run, and the pair's own two lanes likewise, cycle for cycle. No receiver may see a
+       restart
+
+The interface's meeting case puts the fresh codeword after an odd number of slots at bit 32. That holds
+only while the port has been granted no slot since its enable. The earliest access after the enable
+comes 14 cycles after the lane's first word, so the fresh codeword starts at bit 0 or at bit 32 by the
+parity of the slots sent since the lane FIFOs were last emptied, as for any running port. Both occur.
+
+.. list-table:: Figures of the requests run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Restarts after an enable
+     - 17, the access 14 to 32 cycles after the lane's first word. After an even number of slots 8, all
+       at bit 0. After an odd number 8 at bit 0 and 1 at bit 32
+   * - Register-port reset, ``reg_req`` dropped
+     - No restart in 3 trials (reset before the core took the request), one in 21
+   * - Register-port reset, ``reg_req`` held
+     - One restart in 3 trials, two in 21
+   * - Odd-port restarts
+     - 12, each compared over 900 cycles of lane words on all six lanes
+   * - Run length and CPU time
+     - 25,438 cycles, 1.3 s of Verilator CPU on a loaded machine
+
 Gaps of the restart run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-No restart lands between two grants of one port in consecutive cycles. Such grants follow a disable
-or an enable of another port within a few cycles, while two register accesses are at least 27 core
-cycles apart, so the run counts them but cannot require them. Whether a frame with a block in the
-skipped transcoded block arrives is left open, as the interface allows. The receiver treats that block
-as lost whenever scrambled bits were left unsent, so a frame that would have survived it is not
-checked. A restart of the odd port of a 100GbE pair is only written while the group is idle, never
-while its pair runs. The group going idle, a port stopping and a port being armed are not placed in the
-access cycle itself, and no register-port reset falls in an open ``PORT_COMMAND`` request. A restart
-written after the enable of a stopped 100GbE port has no test (the run restarts it before the enable,
-as the interface orders). The ``ERRORED_FRAMES`` trials of the register-port reset can't tell a kept
-count from a cleared one, because the count is 0 at that point of the run. A marker group inserted
-after a later codeword than the fresh one is not reached, since at a marker spacing of 2 that boundary
-always opens a marker codeword.
+No restart lands between two grants of one port in consecutive cycles, nor in the cycle in which a port
+stops or is armed or the group goes idle (Restarts near state changes). No restart finds a port draining
+either, so the interface's outcome for a draining port (lanes kept, and after an odd number of 100GbE
+slots the fresh codeword at bit 32) has no test. ``restart_checks`` holds this only over the runs of
+``make restart-bench``, and the bounds after a change of ``port_enable`` come from a simulation of the
+calendar alone that is not part of the project. By our count a register-port reset in an open write lets
+the next access come about 13 core cycles after it (two ``reg_clk`` cycles of the reset synchronizer and
+one to take the request), which would reach the last cycles of a 50GbE port's drain and of the group
+going idle. No run tries that, and such a restart would fire the 28-cycle assertion. The disable that
+gives port 4 grants one cycle apart in ``restart_grants`` holds only as long as every cycle of the run
+before it stays the same. Whether a frame with a block in the skipped transcoded block arrives is left
+open, as the interface allows. The receiver treats that block as lost whenever scrambled bits were left
+unsent, so a frame that would have survived it is not checked. The ``ERRORED_FRAMES`` trials of
+the register-port reset can't tell a kept count from a cleared one, because the count is 0 at that point
+of the run. A marker group inserted after a later codeword than the fresh one is not reached, since at a
+marker spacing of 2 that boundary always opens a marker codeword.
+
+In the requests run, a restart written after an enable always comes after the port's lane has started
+again, so a restart of an armed port before its first lane word is not reached. Only the checker shows
+that a restart can't come before the arming, and sign-off's testbench builds without it. The start bit of
+the fresh codeword after an enable is judged by the receiver, which follows the stream, since the
+testbench can't count the slots granted. The register-port reset trials rest on the cycle that the
+specification gives for an access, and a reset that meets the request synchronizer's first flop on its
+edge takes one of the two outcomes in simulation, never the metastable case. A restart that lands at a
+codeword boundary due to carry markers would not show and would be counted as none, which the reset
+marker spacing keeps from happening in this run. Both lanes of a pair are compared only within the 900
+cycles that the replays trace.
 
 The lane traces of the patched RTL over the sustained workload are compared with the first verified
 release by ``make restart-trace-compare`` (2,221 cycles of lane words equal). Three planted faults of

@@ -7,6 +7,9 @@ RESTART_SYNTH := $(RESTART_BUILD)/synth
 RESTART_STAMPS := $(RESTART_BUILD)/stamps
 RESTART_NETLIST := $(RESTART_SYNTH)/oberalp_tx.v
 
+# Testbench runs that the patch adds
+RESTART_RUNS := restart restart_requests restart_grants
+
 RESTART_RTL_PATCH := $(OBERALP_ROOT)/eco/restart-rtl.patch
 RESTART_BENCH_PATCH := $(wildcard $(OBERALP_ROOT)/eco/restart-bench.patch)
 RESTART_INPUTS = $(OBERALP_ROOT)/design.json \
@@ -20,7 +23,7 @@ restart-synth: $(RESTART_NETLIST)
 
 # The copy's design.json names every file from the project root, as sign-off reads it: the copied
 # ones (rtl/, models/, tb/) inside the copy, the rest where they stand. The patched testbench adds the
-# restart run to the base's runs.
+# restart runs to the base's runs.
 define RESTART_DESIGN
 import json, os, sys
 root, copy = sys.argv[1:3]
@@ -35,7 +38,7 @@ def move(item):
         return os.path.join(copy, item)
     return item
 design = move(json.load(open(os.path.join(root, "design.json"))))
-design["bench"]["plusargs"].append("+test=restart")
+design["bench"]["plusargs"] += ["+test=" + run for run in sys.argv[3].split()]
 with open(sys.argv[2] + "/design.json", "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")
@@ -54,7 +57,7 @@ $(RESTART_SRC)/design.json: $(RESTART_STAMPS)/src
 	cp $(OBERALP_ROOT)/tb/*.sv $(RESTART_SRC)/tb/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RESTART_SRC) < $(RESTART_RTL_PATCH)
 	$(if $(RESTART_BENCH_PATCH),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RESTART_SRC) < $(RESTART_BENCH_PATCH))
-	python3 -c "$$RESTART_DESIGN" $(OBERALP_ROOT) $(RESTART_SRC)
+	python3 -c "$$RESTART_DESIGN" $(OBERALP_ROOT) $(RESTART_SRC) "$(RESTART_RUNS)"
 
 # Synthesis of the patched RTL, with the base's script and constraints. The copy is named by a glob,
 # so that the stamp reads the files as patched.
@@ -73,12 +76,13 @@ $(RESTART_NETLIST): $(RESTART_STAMPS)/synth
 restart-trace-compare: $(RESTART_SRC)/design.json
 	TRACE_TREE=$(RESTART_SRC) TRACE_BUILD=$(RESTART_BUILD)/trace $(OBERALP_ROOT)/tests/trace/trace_compare.sh
 
-# Every testbench run on the copy, by the base's bench target
+# Every testbench run on the copy, by the base's bench target, with the checkers of tb/schedule_checks.sv
+# bound into the design as in make bench. Sign-off's bench files leave them out.
 RESTART_FILES = python3 -c 'import functools, json, os, sys; \
   names = functools.reduce(dict.get, sys.argv[3].split("."), json.load(open(sys.argv[1]))); \
   print(" ".join(os.path.join(sys.argv[2], name) for name in names))' $(RESTART_SRC)/design.json $(OBERALP_ROOT)
 
 restart-bench: $(RESTART_SRC)/design.json
 	$(MAKE) --no-print-directory -C $(OBERALP_ROOT) bench BENCH_BUILD=$(RESTART_BUILD)/bench \
-	  BENCH_RTL="$$($(RESTART_FILES) files)" BENCH_TB="$$($(RESTART_FILES) bench.files)" \
-	  BENCH_MODELS="$$(echo $(RESTART_SRC)/models/*.sv)" BENCH_RUNS="$(BENCH_RUNS) restart"
+	  BENCH_RTL="$$($(RESTART_FILES) files)" BENCH_TB="$$($(RESTART_FILES) bench.files) $(RESTART_SRC)/tb/schedule_checks.sv" \
+	  BENCH_MODELS="$$(echo $(RESTART_SRC)/models/*.sv)" BENCH_RUNS="$(BENCH_RUNS) $(RESTART_RUNS)"

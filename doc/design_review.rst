@@ -189,10 +189,13 @@ restart run is the revision's testbench run ``+test=restart``.
      - Not a fault. A port that is not armed has no slot granted and none in flight, since only an
        armed port is granted slots and a port that was granted one returns to idle only after its last
        whole word. The reason is added to the text
-     - The register port can't reach the cycle that arms or stops the port or idles the group, and
-       ``restart_checks`` of ``make restart-bench`` asserts that no restart falls there. Run
-       ``restart_grants``: restarts at the next access before and after each of these. Restart run,
-       case: stopped ports restarted and then enabled
+     - After complete handshakes the register port can't reach the cycle that arms or stops the port or
+       idles the group, and ``restart_checks`` of ``make restart-bench`` asserts that no restart falls
+       there unless a register-port reset came in the 28 cycles before it. Run ``restart_grants``:
+       restarts at the next access before and after each of these. Run ``restart_reset_route``: a
+       register-port reset abandons the disable, and the restart that follows at once is stepped over
+       the stop of 50GbE port 3 and of 100GbE port 0 and over the group going idle. The arming cycle
+       stays out of reach. Restart run, case: stopped ports restarted and then enabled
    * - E11
      - The lane rule said every lane starts with codeword 0, which a base resume and a restart of a
        draining port contradict

@@ -478,7 +478,8 @@ Requests that meet a restart
    * - Two restart writes of one port
      - Each acts at its own access, as a single restart of the port as it is then. The register port
        passes on at most one request in seven ``reg_clk`` cycles, so two accesses are at least 30 core
-       cycles apart. If the port stopped in between, the second is a restart of a stopped port and
+       cycles apart, unless a ``reg_rst_n`` pulse abandons the first after its access. The next access
+       can then come 13 core cycles after it. If the port stopped in between, the second is a restart of a stopped port and
        empties its lanes. If the port was granted slots in between, the second cuts the fresh codeword
        and starts another, or, when those slots ended a codeword, inserts a marker group. With neither,
        the second has no further effect

@@ -246,11 +246,12 @@ Restart revision
 
 The restart revision's testbench is the base's with the patch ``eco/restart-bench.patch``, which
 ``make restart-src`` applies with the RTL patch to a copy (``make restart-bench`` runs it). It adds
-three runs, ``+test=restart``, ``+test=restart_requests`` and ``+test=restart_grants``, and brings
-the testbench to fifteen runs. The same testbench with the restart revision's patch keeps the twelve
-base runs as they were, except that the registers run now tells the receivers about its two
-``PORT_COMMAND`` writes (see below). ``make restart-bench`` also compiles ``tb/schedule_checks.sv`` as
-patched, so the base's three checkers and the revision's two are bound into the RTL in all fifteen runs.
+four runs, ``+test=restart``, ``+test=restart_requests``, ``+test=restart_grants`` and
+``+test=restart_reset_route``, and brings the testbench to sixteen runs. The same testbench with the
+restart revision's patch keeps the twelve base runs as they were, except that the registers run now
+tells the receivers about its two ``PORT_COMMAND`` writes (see below). ``make restart-bench`` also
+compiles ``tb/schedule_checks.sv`` as patched, so the base's three checkers and the revision's two are
+bound into the RTL in all sixteen runs.
 
 Receiver
 ~~~~~~~~
@@ -367,7 +368,7 @@ Figures
    * - Frames lost to restarts
      - 828
    * - Run length and CPU time
-     - 84,009 cycles, 3 to 5 s of Verilator CPU on a loaded machine. The fifteen runs take about 40 s
+     - 84,009 cycles, 3 to 5 s of Verilator CPU on a loaded machine. The sixteen runs take about 40 s
        together
    * - ``FIGURE restart_first_word_cycles``, a goal of the restart revision's sign-off
      - 17 (at most 18)
@@ -382,14 +383,24 @@ is still inside the window after the grant. A simulation of the calendar alone, 
 enables and disables at random moments at least 30 cycles apart, found such pairs only in the first three
 cycles after a bit of ``port_enable`` fell. In the same simulation a port stopped at most 14 cycles after
 its ``port_enable`` fell, was armed at most 6 cycles after it rose, and the group went idle at most 16
-cycles after the last fall. Two register accesses are at least 30 core cycles apart (Requests that meet
-a restart, in the interface document). So no restart falls between two grants one cycle apart, nor in
-the cycle in which its port stops or is armed or the group goes idle, and none finds a disabled port
-still draining.
+cycles after the last fall. After complete handshakes two register accesses are at least 30 core cycles
+apart (Requests that meet a restart, in the interface document). So no restart falls between two grants
+one cycle apart, nor in the cycle in which its port is armed. As long as the write that changed
+``port_enable`` was not abandoned, no restart falls in the cycle in which its port stops or the group goes
+idle either, and none finds a disabled port still draining.
 
-``make restart-bench`` binds ``restart_checks`` (``tb/schedule_checks.sv``) to the calendar, beside the
-base's two checkers, and so asserts the following over every run of the revision. Each assertion was seen
-to fire on a scratch copy of the patched RTL that breaks it.
+A register-port reset breaks that distance. When ``reg_rst_n`` abandons the ``PORT_ENABLE`` write after
+its access, the register port takes the next request at the third ``reg_clk`` edge after the abandoned
+one (one edge in reset, then the two of the reset synchronizer), so the restart's access can come 13 core
+cycles after the disable's. That reaches the stop of a disabled port and the group going idle, and the run
+``restart_reset_route`` below puts restarts there.
+
+``make restart-bench`` binds ``restart_checks`` (``tb/schedule_checks.sv``) to the block, beside the base's
+two checkers, and so asserts the following over every run of the revision. The assertions that rest on
+the distance between complete handshakes apply only to a restart before which the synchronized
+register-port reset was low for 28 cycles. That reset stays high until after the access of an abandoned
+request, so every restart that follows such a request closely is left out, and only those. Each assertion
+was seen to fire on a scratch copy of the patched RTL that breaks it.
 
 .. list-table::
    :header-rows: 1
@@ -397,18 +408,22 @@ to fire on a scratch copy of the patched RTL that breaks it.
 
    * - Assertion
      - Scratch copy that fires it
-   * - A restart comes at least 28 cycles after ``port_enable`` last changed
+   * - A restart with no register-port reset in the 28 cycles before it comes at least 28 cycles after
+       ``port_enable`` last changed
      - ``restart`` held for 96 cycles after its access
    * - The second of two grants of one port in consecutive cycles comes at most 4 cycles after a bit of
        ``port_enable`` fell
      - A 100GbE port's window left open after its grant
    * - No restart of a port falls between two of its grants one cycle apart
      - The same
-   * - No restart falls in the last cycle in which its port runs, nor in the cycle that arms it
+   * - No restart falls in the cycle that arms its port, nor, with no register-port reset in the 28
+       cycles before it, in the last cycle in which its port runs
      - ``restart`` held for 96 cycles after its access
-   * - No restart falls in the first cycle of ``group_idle``
+   * - With no register-port reset in the 28 cycles before it, no restart falls in the first cycle of
+       ``group_idle``
      - The same
-   * - No restart finds its port running with its enable cleared
+   * - With no register-port reset in the 28 cycles before it, no restart finds its port running with its
+       enable cleared
      - The same
 
 The run ``+test=restart_grants`` makes the restarts that come nearest to those cycles. 100GbE ports 0 and
@@ -541,18 +556,118 @@ parity of the slots sent since the lane FIFOs were last emptied, as for any runn
    * - Run length and CPU time
      - 25,438 cycles, 1.3 s of Verilator CPU on a loaded machine
 
+Register-port reset before a restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``+test=restart_reset_route`` uses the traffic of ``restart_grants`` (ports 0 and 4 at 100GbE,
+2 and 3 at 50GbE, short frames, a marker spacing of 3). The bench writes ``PORT_ENABLE`` through a placed
+request, and once the access has been made it pulses ``reg_rst_n`` low for 0.3 ns with ``reg_req``
+dropped, before the next ``reg_clk`` edge. The write is thus abandoned without ``reg_ack``, and the
+bench checks that ``reg_ack`` stayed low. The ``PORT_COMMAND`` request is raised at once and is taken at
+the third ``reg_clk`` edge after the abandoned one, so its access comes 13 cycles after the disable's
+in every case of the run. The disable is placed at 16 consecutive cycles after a fixed point of the lane
+pacers' window, which steps the stop of the port past the restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - How it is made and checked
+   * - 50GbE port stopping
+     - Port 3 is drained, disabled by the abandoned write and restarted. The restart must come in the
+       port's stop cycle (the cycle before its last lane word) at least once. Whether it found the port
+       draining or stopped, a 50GbE lane keeps no half word, so the next enable must start codeword 0 at
+       bit 0. ``STATUS`` must show the port stopped 40 cycles after the restart
+   * - 100GbE port stopping
+     - Port 0 likewise. When the restart came before the stop, the port may have kept a half word, so it
+       is restarted again once ``STATUS`` shows it stopped, as the interface orders, and the next enable
+       must start codeword 0 at bit 0
+   * - Group going idle
+     - Every port is disabled by the abandoned write and restarted. The restart must come in the first
+       cycle of the group going idle (the cycle after the last lane word) at least once. ``STATUS`` must
+       show the group idle and every port must start again at codeword 0
+   * - Every port's lanes
+     - The receivers decode every lane of every port through the run, and every frame must arrive or be
+       lost as the restart rules allow
+
+In the make bench runs ``restart_checks`` also prints each restart that follows a register-port reset and
+falls in a stop cycle, in the first idle cycle or on a draining port. Its lines agree with the bench's
+count, and show that the stop cycles met in the idle cases were those of 50GbE ports 2 and 3.
+
+.. list-table:: Figures of the restart_reset_route run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Restart after the abandoned disable
+     - 13 cycles
+   * - Restart of port 3 after its stop
+     - -1 to 5 cycles, 0 in four cases
+   * - Restart of port 0 after its stop
+     - 1 to 5 cycles
+   * - Restart after the last lane word of the group
+     - -3 to 1 cycles, 1 in one case
+   * - Restarts in a stop cycle, in the first idle cycle and of a draining port (``restart_checks``)
+     - 8 (port 3 five times, port 2 three times), 1 and 13
+   * - Frames lost to restarts
+     - 7
+   * - Run length and CPU time
+     - 51,465 cycles, 1.4 to 2.6 s of Verilator CPU
+
+The run's checks fail on scratch copies of the patched RTL as follows. A calendar that leaves the
+codeword fields of a port that is not running at a restart gives
+
+::
+
+   MISMATCH port 3 codeword 0: marker group missing or wrong
+   MISMATCH port 3 codeword 0: transcoded block 2 cannot be decoded (header 00000)
+
+and a register port that raises ``reg_ack`` with the request gives
+
+::
+
+   CHECK FAILED at cycle 1174: reg_ack rose for the abandoned PORT_ENABLE write
+
+A calendar that sees ``port_enable`` 64 cycles late gives
+
+::
+
+   CHECK FAILED at cycle 1270: port 3 still running 40 cycles after a restart
+
+and one that sees it 8 cycles late, so that every stop comes after the restart, gives
+
+::
+
+   CHECK FAILED at cycle 49284: no restart of port 3 in its stop cycle
+   CHECK FAILED at cycle 49284: no restart in the first cycle of the group going idle
+
+The assertions of ``restart_checks`` that now exclude restarts after a register-port reset still fire in
+``restart_grants`` on the copy that holds ``restart`` for 96 cycles, for example
+
+::
+
+   %Error: ... restart_checks.each[0]: restart of port 0 in the cycle that it stops
+   %Error: ... restart_checks.each[0]: restart of port 0 while it drains
+   %Error: ... restart_checks: restart 011101 in the cycle that the group goes idle
+
 Gaps of the restart run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No restart lands between two grants of one port in consecutive cycles, nor in the cycle in which a port
-stops or is armed or the group goes idle (Restarts near state changes). No restart finds a port draining
-either, so the interface's outcome for a draining port (lanes kept, and after an odd number of 100GbE
-slots the fresh codeword at bit 32) has no test. ``restart_checks`` holds this only over the runs of
-``make restart-bench``, and the bounds after a change of ``port_enable`` come from a simulation of the
-calendar alone that is not part of the project. By our count a register-port reset in an open write lets
-the next access come about 13 core cycles after it (two ``reg_clk`` cycles of the reset synchronizer and
-one to take the request), which would reach the last cycles of a 50GbE port's drain and of the group
-going idle. No run tries that, and such a restart would fire the 28-cycle assertion. The disable that
+is armed (Restarts near state changes). The run ``restart_reset_route`` puts restarts in the stop cycle
+of 50GbE port 3 and in the first idle cycle of the group, but not in the stop cycle of a 100GbE port.
+Port 0 stopped at most 12 cycles after the access of the disable, one cycle before the earliest restart,
+over the 16 moments of the run, and no other route to that cycle is known. Whether some other moment or
+traffic lets a 100GbE port stop 13 cycles after the access is not shown. A 100GbE port that drained and
+stopped after an odd number of slots is restarted again before its enable, so the interface's outcome for
+a draining port (lanes kept, the fresh codeword at bit 32 behind the kept half word) still has no test.
+The run checks the outcome of a restart in the stop cycle only through the next enable, which starts at
+codeword 0 whether the port was taken as draining or as stopped, so it can't tell which rule the block
+applied. ``restart_checks`` holds only over the runs of ``make restart-bench``, its assertions about stops,
+the group going idle and draining ports exclude every restart with a register-port reset in the 28
+cycles before it, and the bounds after a change of ``port_enable`` come from a simulation of the calendar
+alone that is not part of the project. The disable that
 gives port 4 grants one cycle apart in ``restart_grants`` holds only as long as every cycle of the run
 before it stays the same. Whether a frame with a block in the skipped transcoded block arrives is left
 open, as the interface allows. The receiver treats that block as lost whenever scrambled bits were left

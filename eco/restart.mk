@@ -8,7 +8,7 @@ RESTART_STAMPS := $(RESTART_BUILD)/stamps
 RESTART_NETLIST := $(RESTART_SYNTH)/oberalp_tx.v
 
 # Testbench runs that the patch adds
-RESTART_RUNS := restart restart_requests restart_grants
+RESTART_RUNS := restart restart_requests restart_grants restart_reset_route
 
 RESTART_RTL_PATCH := $(OBERALP_ROOT)/eco/restart-rtl.patch
 RESTART_BENCH_PATCH := $(wildcard $(OBERALP_ROOT)/eco/restart-bench.patch)

@@ -163,8 +163,10 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The row now treats the second write as a single restart of the port as it is then, with the
        three outcomes
-     - Restart run, cases: a restart while the port drains, written again once it has stopped, and
-       pairs of restarts of a running port with the second after the fresh codeword
+     - Restart run, cases: a restart written right after the disable and again once the port has
+       stopped, and pairs of restarts of a running port with the second after the fresh codeword. The
+       first of the pair already finds the port stopped. Run ``restart_reset_route``: restarts of
+       draining 50GbE and 100GbE ports after a register-port reset, each restarted again once stopped
    * - E8
      - ``reg_rst_n`` after the access but before ``reg_ack``, with ``reg_req`` held. After the reset the
        request is passed on again, and the restart is made twice
@@ -202,8 +204,9 @@ restart run is the revision's testbench run ``+test=restart``.
      - serious
      - The rule holds after reset, a group idle or a restart of the stopped port. Otherwise the lane
        resumes its bit stream, and the interface gives its first word
-     - Restart run, case: restart of a draining 100GbE port after an odd number of slots, then enable.
-       Base run ``resume``
+     - Base run ``resume``. A restart of a draining 100GbE port after an odd number of slots, then an
+       enable, is not tested: after complete handshakes the port has stopped before the restart's
+       access, and ``restart_reset_route`` restarts a draining port again once it has stopped
    * - E12
      - The meeting table did not say which synchronizers take ``rst_n``, and mixed impossible cases with
        possible ones

@@ -165,8 +165,8 @@ restart run is the revision's testbench run ``+test=restart``.
        three outcomes
      - Restart run, cases: a restart written right after the disable and again once the port has
        stopped, and pairs of restarts of a running port with the second after the fresh codeword. The
-       first of the pair already finds the port stopped. Run ``restart_reset_route``: restarts of
-       draining 50GbE and 100GbE ports after a register-port reset, each restarted again once stopped
+       first of the pair already finds the port stopped. Run ``restart_reset_route``: 13 restarts of
+       draining ports after a register-port reset, a 100GbE port restarted again once stopped
    * - E8
      - ``reg_rst_n`` after the access but before ``reg_ack``, with ``reg_req`` held. After the reset the
        request is passed on again, and the restart is made twice

@@ -151,7 +151,7 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 126,029 placed cells, 51.5% of the core, SLVT 4.3%; IR 1.43% (flow's analysis)
      - ``2026-12-20-grid-and-clock-fixes.rst``
    * - Second whole sign-off, ``make signoff`` from a clean checkout
-     - c9e58b0 (``rtl-freeze``), e126b75
+     - c9e58b0 (the RTL freeze), e126b75
      - sign-off, SIGNOFF PASS
      - +28.2
      - 0
@@ -161,7 +161,7 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 108,872 cells, 19,833 um2 placed; IR 1.43% and 1.64%; SLVT 4.3%
      - ``2026-12-20-second-signoff.rst``
    * - Third whole sign-off, under the corrected limits, lock and die-area goal judged
-     - c9e58b0 (``rtl-freeze``), 8f7715b
+     - c9e58b0 (the RTL freeze), 8f7715b
      - sign-off, SIGNOFF PASS
      - +28.2
      - 0
@@ -192,7 +192,7 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - ``2026-12-21-restart-signoff.rst``
    * - Base sign-off with the release bars, ``make signoff-base SIGNOFF_FLAGS=--release`` from a clean
        worktree
-     - c9e58b0 (``rtl-freeze``), 255a54e
+     - c9e58b0 (the RTL freeze), 255a54e
      - sign-off, SIGNOFF PASS under the release bars, record compared
      - +28.2
      - 0
@@ -201,3 +201,13 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - as the third whole sign-off
      - ``2026-12-21-base-release-signoff.rst``
+   * - Restart revision's equiv check alone, run to its end at patience 12
+     - c9e58b0 with ``eco/restart-rtl.patch``, 5bd72f6
+     - equiv check, OPEN
+     -
+     -
+     -
+     -
+     -
+     - 4,650 of 18,310 register next states undecided after 3 hours, all CRC, parity or scrambler
+     - ``2026-12-21-restart-equiv.rst``

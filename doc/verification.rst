@@ -253,6 +253,14 @@ tells the receivers about its two ``PORT_COMMAND`` writes (see below). ``make re
 compiles ``tb/schedule_checks.sv`` as patched, so the base's three checkers and the revision's two are
 bound into the RTL in all sixteen runs.
 
+Sign-off takes at most twelve runs, and the base has twelve. The patched testbench therefore runs
+tests named with commas one after another in one simulation, each from a reset of both domains and
+with the seed it has alone, and the restart revision's ``design.json`` chains the four restart runs into
+``+test=restart,restart_requests,restart_grants,restart_reset_route`` and the two reset runs into
+``+test=core_reset,reg_reset``. A chained simulation passes only if every test in it passes. The tests
+after the first start from another phase of ``reg_clk`` than at time 0, and each one that places
+accesses aligns ``reg_clk`` itself. ``make restart-bench`` runs the sixteen one by one.
+
 Receiver
 ~~~~~~~~
 

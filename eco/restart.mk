@@ -22,8 +22,9 @@ restart-src: $(RESTART_SRC)/design.json
 restart-synth: $(RESTART_NETLIST)
 
 # The copy's design.json names every file from the project root, as sign-off reads it: the copied
-# ones (rtl/, models/, tb/) inside the copy, the rest where they stand. The patched testbench adds the
-# restart runs to the base's runs.
+# ones (rtl/, models/, tb/) inside the copy, the rest where they stand. Sign-off takes at most twelve
+# runs and the base has twelve, so the copy chains the restart runs into one and the two reset runs
+# into another (the patched testbench runs tests named with commas one after another, each from reset).
 define RESTART_DESIGN
 import json, os, sys
 root, copy = sys.argv[1:3]
@@ -38,7 +39,10 @@ def move(item):
         return os.path.join(copy, item)
     return item
 design = move(json.load(open(os.path.join(root, "design.json"))))
-design["bench"]["plusargs"] += ["+test=" + run for run in sys.argv[3].split()]
+runs = design["bench"]["plusargs"]
+runs[runs.index("+test=core_reset")] = "+test=core_reset,reg_reset"
+runs.remove("+test=reg_reset")
+runs.append("+test=" + ",".join(sys.argv[3].split()))
 with open(sys.argv[2] + "/design.json", "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")

@@ -11,18 +11,40 @@ and the clocks are in the specification.
 Revisions
 ---------
 
-There are two revisions of the layout. The base revision is the signed-off design. The restart
-revision is an ECO on the base's routed database that adds the per-port restart command
-(interface document, Port restart). It adds or moves at most 300 cells inside the core and leaves
-the outline, the pins, the power grid and the clock trees as they are, so it is a drop-in
-replacement for the base.
+There are two revisions of the layout. The restart revision is an ECO on the base's routed database
+that adds the per-port restart command (interface document, Port restart). It adds or moves at most
+300 cells inside the core and leaves the outline, the pins, the power grid and the clock trees as they
+are, so its views drop into a chip in place of the base's.
+
+Only the base revision is signed off. A chip that must use a signed-off block takes the base, and
+gives up the per-port restart.
+
+.. list-table:: Status of the revisions, release 1.1
+   :header-rows: 1
+   :widths: 12 38 22 28
+
+   * - Revision
+     - Sign-off verdict
+     - Run
+     - Open
+   * - Base
+     - ``SIGNOFF PASS oberalp_tx: 28 passed``, and the project's layout, scan and reset checks pass
+     - ``make signoff-base``, clean worktree of 0a3390b (``runs/2026-12-21-release-1.1-signoff.rst``)
+     - Nothing at sign-off. Latency at its limit, thin setup and hold margins
+   * - Restart
+     - Not signed off. The whole run passed 27 checks, failed design on the testbench's run count (fixed at 161f9ee, where the function checks pass), left equiv open, and was stopped in its faults check
+     - ``make signoff-restart``, clean worktree of fc24802 (same record)
+     - Sign-off's equiv check: its sweep can't decide the parity, CRC and scrambler cones that
+       synthesis of the patched RTL built anew. The equivalence step proves the ECO netlist equal to
+       that netlist and to the patched RTL, and sign-off's rtl check passes
 
 A chip that needs no per-port restart can take either. To switch, point the chip's library and
 netlist paths from ``build/handoff/base`` to ``build/handoff/restart`` (or back). Every view of a
 revision must come from the same folder, because the netlist, the SPEF and the SDC's reference pins
 only match each other. The abstract is the same for both, so the chip's floorplan and routing need
 no change. A ``PORT_COMMAND`` write does nothing in the base, and with no restart written the
-restart revision's outputs are those of the first verified release, cycle for cycle.
+restart revision's outputs are those of the first verified release (commit b506665), cycle for cycle.
+The releases and freezes are listed with their commits and verdicts in ``RELEASES.rst``.
 
 Views
 -----
@@ -149,7 +171,7 @@ because the default via arrays break the spacing rules there.
 Static IR drop must stay within 3% of 0.7 V on each rail, from the chip's supply to the cells. The
 block's own drop, measured with the supply at its M8 pins, takes about half of that.
 
-.. list-table:: Static IR drop, base revision, 248.2 mW (whole sign-off, 8f7715b)
+.. list-table:: Static IR drop, base revision, 248.2 mW (whole sign-off of release 1.1, 0a3390b)
    :header-rows: 1
 
    * - Rail

@@ -204,7 +204,9 @@ request whose fields change while the core is reset), so the testbench now catch
 20. The whole sign-off run on the frozen RTL (c9e58b0, run at commit e126b75) drew the same result, with
 line coverage at 98.6% (1,109 of 1,125) and branch coverage at 97.7% (465 of 476), and no code excluded.
 Three mutants survived that run. Mutant 104 is now caught, and the other two rest on a fact of the
-calendar that a checker of ``make bench`` asserts over every testbench run.
+calendar that a checker of ``make bench`` asserts over every testbench run. The base's sign-off for release 1.1
+(0a3390b), with ``same_cycle`` among its runs, drew 30 of 30 and 18 of 20 (94 and 110 surviving), with
+98.6% of lines and 97.7% of branches covered.
 
 Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is
 not counting) lets port 2 win in the first cycle after it is armed, before its reserve is inside the

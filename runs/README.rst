@@ -211,3 +211,23 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      -
      - 4,650 of 18,310 register next states undecided after 3 hours, all CRC, parity or scrambler
      - ``2026-12-21-restart-equiv.rst``
+   * - Release 1.1, base: ``make signoff-base SIGNOFF_FLAGS=--record`` from a clean worktree
+     - c9e58b0 (the RTL freeze), 0a3390b
+     - sign-off, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +11.6
+     - 19
+     - 0
+     - the same layout and figures as release 1.0; twelve testbench runs
+     - ``2026-12-21-release-1.1-signoff.rst``
+   * - Release 1.1, restart: ``make signoff-restart SIGNOFF_FLAGS=--record`` from a clean worktree
+     - c9e58b0 with ``eco/restart-rtl.patch``, fc24802
+     - ECO to GDS, sign-off, design failed, equiv open, stopped in faults
+     - +28.2
+     - 0
+     - +11.6
+     -
+     - 0
+     - design check failed on 16 testbench runs (fixed at 161f9ee); 4,650 equiv points undecided
+     - ``2026-12-21-release-1.1-signoff.rst``

@@ -1,5 +1,10 @@
 # Synthesis of the block at the slow corner: gatesyn tools/synth.tcl TOP SOURCES SDC OUT [units]
 # With the word units, the units stay apart and only the cell count by unit is written.
+# SYNTH_KEEP_UNITS names the modules that are built apart, each once and with the ports of the text
+# (set_keep_hierarchy -ports), so that a change of the RTL elsewhere leaves their cells as they were.
+# SYNTH_BORDERS names the border times of an earlier run (report_borders), which such modules then
+# keep; each run writes its own into OUT/borders.txt, and the netlist with the units as modules into
+# OUT/TOP_units.v.
 lassign $argv top source_list sdc out units
 file mkdir $out
 set_thread_count 8
@@ -41,10 +46,14 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_clock_gating -off
 
-# Units stay apart for the count by unit alone; logic is optimised across them. The netlist
-# for layout is flat, so that the constraints name the same cells in synthesis and layout.
+# Units stay apart for the count by unit alone; logic is optimised across them. Kept units keep
+# their borders. The netlist for layout is flat, so that the constraints name the same cells in
+# synthesis and layout.
+set keep_units [expr {[info exists ::env(SYNTH_KEEP_UNITS)] ? [string trim $::env(SYNTH_KEEP_UNITS)] : ""}]
 if {$units eq "units"} {
   set_keep_hierarchy -all -across
+} elseif {$keep_units ne ""} {
+  set_keep_hierarchy -ports {*}$keep_units
 }
 
 read_sdc -read_dir /opt/signoff $sdc
@@ -52,9 +61,17 @@ if {$units eq "units"} {
   synthesize
   report_cell_usage > $out/cells_by_unit.txt
 } else {
-  synthesize -stages $out/stages
+  set borders {}
+  if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+    set borders [list -borders $::env(SYNTH_BORDERS)]
+  }
+  synthesize -stages $out/stages {*}$borders
   report_results > $out/results.txt
   report_estimate > $out/estimate.txt
   report_checks -path_count 20 > $out/paths.txt
   write_netlist -flat $out/$top.v
+  if {$keep_units ne ""} {
+    report_borders > $out/borders.txt
+    write_netlist $out/${top}_units.v
+  }
 }

@@ -12,13 +12,16 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) -version 2>
 SYNTHESIS_SCRIPTS   := $(TOOLS_DIR)/synth.tcl
 EQUIVALENCE_SCRIPTS := $(TOOLS_DIR)/eqcheck.sh
 
-# Synthesis: $(call SYNTHESIZE,TOP,SOURCE_LIST,SDC,OUT_DIR[,units])
-SYNTHESIZE = $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1 \
+# Synthesis: $(call SYNTHESIZE,TOP,SOURCE_LIST,SDC,OUT_DIR[,units][,BORDERS]), with the units of
+# SYNTH_KEEP_UNITS built apart and, given BORDERS, the border times of an earlier run
+SYNTHESIZE = SYNTH_KEEP_UNITS="$(SYNTH_KEEP_UNITS)" SYNTH_BORDERS="$(6)" \
+  $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; false; }
 
 # The layout flow: $(call FLOW,TARGETS)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=8 $(1)
+  OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_CORES) $(1)
+FLOW_CORES ?= 8
 
 # Clock tree builder: gated branches balanced with the free ones, and skew held to 30 ps, under the
 # sign-off's bound on the port registers' spread. Without -max_skew the builder spends skew on timing.

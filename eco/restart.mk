@@ -63,16 +63,17 @@ $(RESTART_SRC)/design.json: $(RESTART_STAMPS)/src
 	$(if $(RESTART_BENCH_PATCH),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RESTART_SRC) < $(RESTART_BENCH_PATCH))
 	python3 -c "$$RESTART_DESIGN" $(OBERALP_ROOT) $(RESTART_SRC) "$(RESTART_RUNS)"
 
-# Synthesis of the patched RTL, with the base's script and constraints. The copy is named by a glob,
+# Synthesis of the patched RTL, with the base's script and constraints and the base's border times for
+# the units built apart (SYNTH_BORDERS). The copy is named by a glob,
 # so that the stamp reads the files as patched.
-$(RESTART_STAMPS)/synth: $(RESTART_SRC)/design.json FORCE
-	$(call stamp,$@,$(RESTART_SRC)/rtl/*.sv $(FLOW_SDC) $(SYNTHESIS_SCRIPTS),$(TOOL_VERSIONS))
+$(RESTART_STAMPS)/synth: $(RESTART_SRC)/design.json $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(RESTART_SRC)/rtl/*.sv $(FLOW_SDC) $(SYNTHESIS_SCRIPTS) $(SYNTH_BORDERS),$(TOOL_VERSIONS) $(SYNTH_KEEP_UNITS))
 
 $(RESTART_NETLIST): $(RESTART_STAMPS)/synth
 	rm -rf $(RESTART_SYNTH)
 	mkdir -p $(RESTART_SYNTH)
 	{ ls $(RESTART_SRC)/rtl/*_pkg.sv; ls $(RESTART_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$'; } > $(RESTART_SYNTH)/sources.txt
-	$(call SYNTHESIZE,oberalp_tx,$(RESTART_SYNTH)/sources.txt,$(FLOW_SDC),$(RESTART_SYNTH))
+	$(call SYNTHESIZE,oberalp_tx,$(RESTART_SYNTH)/sources.txt,$(FLOW_SDC),$(RESTART_SYNTH),,$(SYNTH_BORDERS))
 	grep -E '^(cells|registers|area|worst slack)' $(RESTART_SYNTH)/results.txt
 
 # Lane traces of the sustained workload against the first verified release. No restart is written
@@ -90,3 +91,41 @@ restart-bench: $(RESTART_SRC)/design.json
 	$(MAKE) --no-print-directory -C $(OBERALP_ROOT) bench BENCH_BUILD=$(RESTART_BUILD)/bench \
 	  BENCH_RTL="$$($(RESTART_FILES) files)" BENCH_TB="$$($(RESTART_FILES) bench.files) $(RESTART_SRC)/tb/schedule_checks.sv" \
 	  BENCH_MODELS="$$(echo $(RESTART_SRC)/models/*.sv)" BENCH_RUNS="$(BENCH_RUNS) $(RESTART_RUNS)"
+
+# Cone by cone, the units that synthesis builds apart must come out with the same cells in both
+# revisions (scripts/compare_cones.py). The comparison reads each revision's netlist with the units as
+# modules, so that a cone ends at its unit's ports; the table also shows the flat units that changed.
+CONE_LIBRARIES = $(RESTART_BUILD)/cones/libraries.txt
+CONE_UNIT_NETLISTS = $(FLOW_BUILD)/synth/oberalp_tx_units.v $(RESTART_SYNTH)/oberalp_tx_units.v
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: restart-cones test-restart-cones
+
+$(CONE_LIBRARIES): FORCE
+	mkdir -p $(dir $@)
+	ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
+	  | grep -v _SRAM_ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+restart-cones: $(RESTART_NETLIST) $(CONE_LIBRARIES)
+	python3 $(OBERALP_ROOT)/scripts/compare_cones.py $(CONE_LIBRARIES) $(CONE_UNIT_NETLISTS) \
+	  --units $(subst $(space),$(comma),$(SYNTH_KEEP_UNITS)) --report $(RESTART_BUILD)/cones/differ.txt
+
+# The comparison must fail where one cell of a kept unit changes: a copy of the restart revision's
+# netlist with the first XOR2 of the staging buffer turned into an XNOR2.
+CONE_FAULT_CASE := $(OBERALP_ROOT)/tests/cases/cone_faults
+
+test-restart-cones: $(RESTART_NETLIST) $(CONE_LIBRARIES)
+	awk '/^module staging_buffer\(/ { inside = 1 } /^endmodule/ { inside = 0 } \
+	  inside && !done && /XOR2x/ { sub(/XOR2x/, "XNOR2x"); done = 1 } { print }' \
+	  $(RESTART_SYNTH)/oberalp_tx_units.v > $(RESTART_BUILD)/cones/faulty_units.v
+	if python3 $(OBERALP_ROOT)/scripts/compare_cones.py $(CONE_LIBRARIES) $(FLOW_BUILD)/synth/oberalp_tx_units.v \
+	  $(RESTART_BUILD)/cones/faulty_units.v --units staging_buffer > $(RESTART_BUILD)/cones/faults.log 2>&1; then \
+	  echo "compare_cones passed a netlist with a changed cell"; exit 1; fi
+	while read -r line; do \
+	  grep -Eq "$$line" $(RESTART_BUILD)/cones/faults.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(CONE_FAULT_CASE).expected
+	@echo "compare_cones failed on the planted fault"

@@ -15,6 +15,13 @@ RTL_SOURCES  ?= $(wildcard $(OBERALP_ROOT)/rtl/*_pkg.sv) \
                 $(filter-out %_pkg.sv,$(wildcard $(OBERALP_ROOT)/rtl/*.sv))
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/oberalp_tx.v
+SYNTH_BORDERS := $(FLOW_BUILD)/synth/borders.txt
+
+# Units that synthesis builds apart, each with the ports of the RTL: those that the restart revision
+# leaves alone. Its synthesis keeps the base's border times for them (SYNTH_BORDERS), so that their
+# cells come out the same in both revisions and the proofs between the two find every inner point.
+# The calendar, the distributor, the register file, the register port and the top stay flat.
+SYNTH_KEEP_UNITS := ingress staging_buffer frame_stage transcoder context_store rs_encoder
 FLOORPLAN_DB  := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_DEF    := $(FLOW_BUILD)/place/placed.def
 PLACED_NETLIST := $(FLOW_BUILD)/place/placed.v
@@ -46,7 +53,7 @@ equivalence: $(FLOW_BUILD)/equivalence/passed
 
 # Synthesis
 $(FLOW_STAMPS)/synth: FORCE
-	$(call stamp,$@,$(RTL_SOURCES) $(FLOW_SDC) $(SYNTHESIS_SCRIPTS),$(TOOL_VERSIONS))
+	$(call stamp,$@,$(RTL_SOURCES) $(FLOW_SDC) $(SYNTHESIS_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_KEEP_UNITS))
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth
 	rm -rf $(FLOW_BUILD)/synth

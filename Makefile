@@ -13,7 +13,7 @@ include flow/eco.mk
 
 help:
 	@echo "make bench            every testbench run on the RTL"
-	@echo "make unit             the units' own benches"
+	@echo "make unit             the units' own benches; make restart-unit the restart revision's calendar bench"
 	@echo "make trace-compare    lane traces of the sustained workload against the first verified release"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
 	@echo "make signoff-early    early sign-off on the placed design"
@@ -33,6 +33,7 @@ unit:
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
 	tests/unit/run_ref_selftest.sh
+	tests/unit/run_calendar.sh base 1 5
 
 trace-compare:
 	tests/trace/trace_compare.sh

@@ -16,7 +16,7 @@ RESTART_INPUTS = $(OBERALP_ROOT)/design.json \
   $(wildcard $(OBERALP_ROOT)/rtl/*.sv $(OBERALP_ROOT)/models/*.sv $(OBERALP_ROOT)/tb/*.sv) \
   $(RESTART_RTL_PATCH) $(RESTART_BENCH_PATCH) $(OBERALP_ROOT)/eco/restart.mk
 
-.PHONY: restart-src restart-synth restart-trace-compare restart-bench
+.PHONY: restart-src restart-synth restart-trace-compare restart-bench restart-unit
 
 restart-src: $(RESTART_SRC)/design.json
 restart-synth: $(RESTART_NETLIST)
@@ -75,6 +75,11 @@ $(RESTART_NETLIST): $(RESTART_STAMPS)/synth
 	{ ls $(RESTART_SRC)/rtl/*_pkg.sv; ls $(RESTART_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$'; } > $(RESTART_SYNTH)/sources.txt
 	$(call SYNTHESIZE,oberalp_tx,$(RESTART_SYNTH)/sources.txt,$(FLOW_SDC),$(RESTART_SYNTH),,$(SYNTH_BORDERS))
 	grep -E '^(cells|registers|area|worst slack)' $(RESTART_SYNTH)/results.txt
+
+# The calendar's unit bench on the patched calendar, with no restart: the bounds after a change of
+# port_enable that the restart's review rows rest on
+restart-unit: $(RESTART_SRC)/design.json
+	RESTART_SRC=$(RESTART_SRC) $(OBERALP_ROOT)/tests/unit/run_calendar.sh restart 1 5
 
 # Lane traces of the sustained workload against the first verified release. No restart is written
 # in that run, so the traces must be equal.

@@ -57,10 +57,15 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl
-export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/place.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/resize.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# Timing-driven placement weights the nets by slack but keeps none of its trial buffers: in one run it
+# left 9,061 of them in the final layout, mostly trees on nets of 5 to 16 loads. The repairs after
+# placement and after the clock tree buffer what the limits and the timing need.
+export GPL_KEEP_OVERFLOW = 0
 
 # Clock tree
 # The tree builder's own options are the tool's (CTS_ARGS, tools/tools.mk). Timing is repaired in
@@ -71,11 +76,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNCTIONAL_SDC         = $(SDC_FILE)
 
 # Timing repair, after the tree and on the global routes
-# Hold keeps 10 ps in hand at both corners against the step from estimated to extracted wires. Slew
-# is repaired to a tenth under the limits. On the extracted routes of one run, sign-off found a hold
-# buffer's output 9% over the limit of 0.32 ns, where the repair on the global routes had seen none.
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+# The layout goals are +25 ps of setup at the slow corner and +10 ps of hold at the fast one. With no
+# setup margin and 10 ps of hold, the repair stopped at +23 ps after the tree, and sign-off read
+# +21.1 ps and +9.97 ps on the extracted routes, the hold at a register-port input. Setup now keeps
+# 10 ps in hand and hold 12 ps, at both corners. Slew is repaired to a tenth under the limits. On the
+# extracted routes of one run, sign-off found a hold buffer's output 9% over the limit of 0.32 ns,
+# where the repair on the global routes had seen none.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 12
 export SLEW_MARGIN        = 10
 
 # Routing

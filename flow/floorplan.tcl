@@ -8,10 +8,12 @@ set micron [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] scan.tcl]
 
 # Outline
-# Cells and macros fill 48% of the core, and the die is 1.5 times as wide as high. The core's corner
-# lies on the site and row grid about 2 um inside the die.
-set utilization 0.48
-set aspect 1.5
+# The die is the specification's outline at RTL freeze, 263.25 by 175.5 um, which cells and macros
+# filled to 48% then. The core's corner lies on the site and row grid about 2 um inside the die. The
+# starting utilization is printed, and a netlist that would fill more than half the core fails here.
+set die_width 263.25
+set die_height 175.5
+set utilization_limit 0.50
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $micron}]
 set row_height [expr {double([$site getHeight]) / $micron}]
@@ -27,23 +29,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 set margin_x [expr {ceil(2.0 / $site_width) * $site_width}]
 set margin_y [expr {ceil(2.0 / $row_height) * $row_height}]
-# (aspect * H - 2 margin_x) (H - 2 margin_y) = core area, for the die height H
-set a $aspect
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
+set rows [expr {int(($die_height - 2.0 * $margin_y) / $row_height + 1e-6)}]
+set sites [expr {int(($die_width - 2.0 * $margin_x) / $site_width + 1e-6)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set die_width [expr {round($aspect * $die_height * 1000.0) / 1000.0}]
-set sites [expr {int(($die_width - 2.0 * $margin_x) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+if {$utilization > $utilization_limit} {
+  error [format "floorplan: cells and macros fill %.1f%% of the core, over %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_limit}]]
+}
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \

@@ -87,7 +87,7 @@ $(FLOORPLAN_DB): $(FLOW_STAMPS)/floorplan
 
 # Placement: first global placement, spares and scan chains, pins, global placement, repair and
 # legalisation
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(OBERALP_ROOT)/flow/,place.tcl scan.tcl spares.tcl)
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(OBERALP_ROOT)/flow/,place.tcl scan.tcl spares.tcl resize.tcl ties.tcl)
 
 $(FLOW_STAMPS)/place: FORCE | $(FLOORPLAN_DB)
 	$(call stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))
@@ -100,8 +100,9 @@ $(PLACED_DEF): $(FLOW_STAMPS)/place
 	cp $(FLOW_RESULTS)/3_place.odb.def $@
 
 # Clock tree: register files off the clock nets, one tree for each clock, register files onto the
-# leaves, port budgets from the built tree, setup and hold repair at both corners
-CTS_INPUTS = $(FLOW_STAMPS)/place $(addprefix $(OBERALP_ROOT)/flow/,cts.tcl cts_repair.tcl)
+# leaves, scan chains stitched again by leaf, port budgets from the built tree, setup and hold repair
+# at both corners
+CTS_INPUTS = $(FLOW_STAMPS)/place $(addprefix $(OBERALP_ROOT)/flow/,cts.tcl cts_repair.tcl scan_leaves.tcl)
 
 $(FLOW_STAMPS)/cts: FORCE | $(PLACED_DEF)
 	$(call stamp,$@,$(CTS_INPUTS),$(TOOL_VERSIONS) $(CTS_ARGS))

@@ -45,8 +45,9 @@ $(RESTART_BUILD)/equivalence/passed: $(RESTART_GDS) $(RESTART_NETLIST)
 # The project's own checks of the restart revision's layout and netlist, as the base's
 .PHONY: restart-check-layout restart-scan-check restart-reset-check
 
+# The ECO layout is the base's with the patch, so its added cells count against the base's synthesis.
 restart-check-layout: $(RESTART_GDS)
-	LAYOUT_STAGE=6_final \
+	LAYOUT_STAGE=6_final SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt \
 	  $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout $(RESTART_FLOW_ARGS))
 
 restart-scan-check restart-reset-check: restart-%: $(RESTART_GDS)

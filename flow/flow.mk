@@ -169,19 +169,20 @@ test-check-floorplan: $(PLACED_DEF)
 	done < $(FAULT_CASE).expected
 	@echo "check_floorplan failed on every planted fault"
 
-# Checks of the layout that sign-off does not make: SLVT share, utilization, insertion delay and
-# skew at the port registers. LAYOUT_STAGE names the database, the final one by default.
+# Checks of the layout that sign-off does not make: SLVT share, utilization, cells and hold buffers
+# that the layout adds, insertion delay and skew at the port registers. LAYOUT_STAGE names the
+# database, the final one by default.
 LAYOUT_STAGE ?= 6_final
 
 check-layout: $(FINAL_GDS)
-	LAYOUT_STAGE=$(LAYOUT_STAGE) \
+	LAYOUT_STAGE=$(LAYOUT_STAGE) SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt \
 	  $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout)
 
 # The layout check must fail on the planted faults of tests/cases, with each expected line.
 LAYOUT_FAULT_CASE := $(OBERALP_ROOT)/tests/cases/layout_faults
 
 test-check-layout: $(CTS_DB)
-	if $(call FLOW,run RUN_SCRIPT=$(LAYOUT_FAULT_CASE).tcl RUN_LOG_NAME_STEM=layout_faults) \
+	if SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt $(call FLOW,run RUN_SCRIPT=$(LAYOUT_FAULT_CASE).tcl RUN_LOG_NAME_STEM=layout_faults) \
 	  > $(FLOW_BUILD)/layout_faults.log 2>&1; then \
 	  echo "check_layout passed a design with planted faults"; exit 1; fi
 	while read -r line; do \

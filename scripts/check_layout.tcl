@@ -1,6 +1,8 @@
 # Holds a layout after the clock tree to the targets that sign-off does not measure: the SLVT share
-# of cells, utilization of the core, and insertion delay and skew at the port registers. Any miss, or
-# anything that can't be read, fails the run.
+# of cells, utilization of the core, the cells that the layout steps add to the synthesized netlist
+# and the hold buffers among them, and insertion delay and skew at the port registers. Any miss, or
+# anything that can't be read, fails the run. SYNTH_RESULTS names the synthesis results that give the
+# synthesized cell count.
 
 set failures {}
 proc fail {text} {
@@ -25,6 +27,8 @@ proc um2 {master} {
 set slvt_limit 0.35
 set utilization_limit 0.62
 set insertion_limit 400.0
+set added_limit 9000
+set hold_limit 3000
 set spread_limit 30.0
 set interfaces {
   clk     {egress_* lane_*}
@@ -74,6 +78,48 @@ puts [format "check_layout: core %.0f um2, cells and macros %.0f um2, utilizatio
   $core_area $used [expr {100.0 * $utilization}]]
 if {$utilization > $utilization_limit} {
   fail [format "utilization %.1f%% of the core, over %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $utilization_limit}]]
+}
+
+# Cells that the layout steps add
+# Placed cells leave out taps, fill and macros, as sign-off's cell count does; synthesis counts its
+# macros among its cells. Hold buffers are the cells that hold repair names hold<N>.
+set synthesized ""
+if {![info exists ::env(SYNTH_RESULTS)] || ![file exists $::env(SYNTH_RESULTS)]} {
+  fail "no synthesis results to count the synthesized cells (SYNTH_RESULTS)"
+} else {
+  set results [open $::env(SYNTH_RESULTS)]
+  while {[gets $results line] >= 0} {
+    regexp {^cells ([0-9]+)$} $line -> synthesized
+  }
+  close $results
+  if {$synthesized eq ""} {
+    fail "no cell count in $::env(SYNTH_RESULTS)"
+  }
+}
+set placed 0
+set macros 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macros
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr placed
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+}
+if {$synthesized ne ""} {
+  set added [expr {$placed - ($synthesized - $macros)}]
+  puts [format "check_layout: %d placed cells, %d synthesized, %d added by the layout steps, %d of them hold buffers" \
+    $placed [expr {$synthesized - $macros}] $added $hold_buffers]
+  if {$added > $added_limit} {
+    fail "$added cells added by the layout steps, over $added_limit"
+  }
+}
+if {$hold_buffers > $hold_limit} {
+  fail "$hold_buffers hold buffers, over $hold_limit"
 }
 
 # Parasitics

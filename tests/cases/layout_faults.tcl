@@ -14,13 +14,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A sixth of the core taken by extra cells
+# A sixth of the core taken by extra cells, named as hold repair names its buffers: over the limits
+# of added cells and of hold buffers too
 set core [$block getCoreArea]
 set master [$db findMaster BUFx16f_ASAP7_75t_R]
 set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
 set count [expr {int(double([$core dx]) * [$core dy] / 6.0 / $cell_area) + 1}]
 for {set k 0} {$k < $count} {incr k} {
-  set inst [odb::dbInst_create $block $master "planted_buffer_$k"]
+  set inst [odb::dbInst_create $block $master "hold[expr {900000000 + $k}]"]
   $inst setLocation [$core xMin] [$core yMin]
   $inst setPlacementStatus PLACED
 }

@@ -1,11 +1,10 @@
 # Sign-off of oberalp_tx, the restart revision: the patched RTL, built by an ECO on the base layout
 include = "signoff/oberalp_tx.limits.toml"
 design = "$restart/src/design.json"
-# Time-outs of every check, as multiples of the check's own. The base's equivalence sweep ends in
-# about 2 minutes. This revision's first sweep, at 1,000 conflicts a point, took 58 minutes at
-# patience 12 and left 4,649 of 18,675 points, and its second, at 50,000 conflicts, had not ended
-# after 110 minutes. 8 gives each sweep about 85 minutes, so the first one ends.
-patience = 8
+# Time-outs of every check, as multiples of the check's own. With the units that the patch leaves
+# alone synthesized apart, the equivalence sweep proves this revision in about two minutes, as it does
+# the base, so the base's patience serves.
+patience = 3
 
 [vars]
 restart = "build/restart"

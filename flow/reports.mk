@@ -5,13 +5,20 @@ LAYOUT_REPORT_DIR ?= $(FLOW_BUILD)/layout_reports
 LAYOUT_REPORT_RUN = $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
   LOG_DIR=$(LAYOUT_REPORT_DIR) REPORTS_DIR=$(LAYOUT_REPORT_DIR))
 
-.PHONY: headroom cell-kinds
+.PHONY: headroom cell-kinds placed-loop
 
 # The reports read the final database as it stands and never start a layout step.
 headroom:
 	test -s $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(LAYOUT_REPORT_DIR)
 	$(call LAYOUT_REPORT_RUN,headroom)
+
+# The parity loop's setup slack and the cell count on the placed design, the measure by which a change
+# of synthesis is judged
+placed-loop:
+	test -s $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(LAYOUT_REPORT_DIR)
+	$(call LAYOUT_REPORT_RUN,placed_loop)
 
 # Saved stages of the layout, in flow order, whose inventories tell where each added cell came from
 CELL_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized \

@@ -231,3 +231,55 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - design check failed on 16 testbench runs (fixed at 161f9ee); 4,650 equiv points undecided
      - ``2026-12-21-release-1.1-signoff.rst``
+   * - Synthesis by unit, placed with release 1.1's layout settings (``make placed-loop``)
+     - c9e58b0 (the RTL freeze), 536f692
+     - placement
+     - -9.9 (loop)
+     -
+     -
+     -
+     -
+     - 113,498 synthesized, 123,226 placed; flat: -26.9 (loop), 120,325; every cone of the kept units
+       the same in both revisions
+     - ``2026-12-21-synthesis-by-unit.rst``
+   * - Restart revision's equiv check alone, on a trial ECO layout of the synthesis by unit
+     - c9e58b0 with ``eco/restart-rtl.patch``, 536f692 with the trial flow
+     - equiv check, PASS
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 items in 106 s
+     - ``2026-12-21-synthesis-by-unit.rst``
+   * - Recovery trials: chains by leaf, placement without trial buffers, ties per register file, write
+       clocks one level up, margins (six trials)
+     - c9e58b0, trial flows between 536f692 and c57d948
+     - global route to final, sign-off's slack and electrical checks
+     - +21.1 to +34.5
+     - 0
+     - +9.97 to +11.9
+     -
+     - 0
+     - 8,100 to 13,314 cells added, 1,410 to 3,947 hold buffers
+     - ``2026-12-21-area-recovery.rst``
+   * - Release 1.2, ``make signoff SIGNOFF_FLAGS=--record`` from a clean worktree, base
+     - c9e58b0 (the RTL freeze), 7bdc023
+     - sign-off, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +11.0
+     - 39
+     - 0
+     - 113,479 synthesized, 121,579 placed (8,100 added, 1,410 hold buffers); 246.5 mW
+     - ``2026-12-21-release-1.2-signoff.rst``
+   * - Release 1.2, the same run, restart revision
+     - c9e58b0 with ``eco/restart-rtl.patch``, 7bdc023
+     - ECO to GDS, sign-off, SIGNOFF PASS
+     - +34.2
+     - 0
+     - +11.2
+     - 39
+     - 0
+     - 121,652 placed cells, 79 added by the ECO, 0 moved; equiv proved in 578 s; 246.5 mW
+     - ``2026-12-21-release-1.2-signoff.rst``

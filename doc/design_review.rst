@@ -124,9 +124,10 @@ restart run is the revision's testbench run ``+test=restart``.
      - One decision per port, in the calendar, carried down the pipeline with the slot
      - Restart run: restart writes in each of 20 consecutive cycles of a 100GbE port, across grants 2,
        3, 4 and 5 cycles apart. Distance 1 can't be reached from the register port, and
-       ``restart_checks`` of ``make restart-bench`` asserts that no restart falls there. Run
-       ``restart_grants``: port 4 restarted at the next access after disables, one of which gives it
-       grants one cycle apart
+       ``restart_checks`` of ``make restart-bench`` asserts that no restart falls there; the
+       calendar's unit bench (``make unit``, ``make restart-unit``) asserts that such grants come
+       within 3 cycles of a disable. Run ``restart_grants``: port 4 restarted at the next access after
+       disables, one of which gives it grants one cycle apart
    * - E3
      - ``PORT_COMMAND`` used as a level restarts the port at every later slot. Clearing it needs the
        gated configuration clock, whose write path then reloads the last register named, so a read of
@@ -197,7 +198,9 @@ restart run is the revision's testbench run ``+test=restart``.
        restarts at the next access before and after each of these. Run ``restart_reset_route``: a
        register-port reset abandons the disable, and the restart that follows at once is stepped over
        the stop of 50GbE port 3 and of 100GbE port 0 and over the group going idle. The arming cycle
-       stays out of reach. Restart run, case: stopped ports restarted and then enabled
+       stays out of reach. The bounds on stop, arming and idle after a change of ``port_enable`` (14,
+       6 and 16 cycles) are asserted by the calendar's unit bench. Restart run, case: stopped ports
+       restarted and then enabled
    * - E11
      - The lane rule said every lane starts with codeword 0, which a base resume and a restart of a
        draining port contradict

@@ -16,10 +16,10 @@ that adds the per-port restart command (interface document, Port restart). It ad
 300 cells inside the core and leaves the outline, the pins, the power grid and the clock trees as they
 are, so its views drop into a chip in place of the base's.
 
-Only the base revision is signed off. A chip that must use a signed-off block takes the base, and
-gives up the per-port restart.
+Both revisions are signed off in release 1.2, by one whole run at commit 7bdc023. A chip takes the
+base, or the restart revision where it needs the per-port restart.
 
-.. list-table:: Status of the revisions, release 1.1
+.. list-table:: Status of the revisions, release 1.2
    :header-rows: 1
    :widths: 12 38 22 28
 
@@ -29,14 +29,12 @@ gives up the per-port restart.
      - Open
    * - Base
      - ``SIGNOFF PASS oberalp_tx: 28 passed``, and the project's layout, scan and reset checks pass
-     - ``make signoff-base``, clean worktree of 0a3390b (``runs/2026-12-21-release-1.1-signoff.rst``)
-     - Nothing at sign-off. Latency at its limit, thin setup and hold margins
+     - ``make signoff``, clean worktree of 7bdc023 (``runs/2026-12-21-release-1.2-signoff.rst``)
+     - Nothing at sign-off. Latency at its limit, thin hold margin. Not yet run under the release bars
    * - Restart
-     - Not signed off. The whole run passed 27 checks, failed design on the testbench's run count (fixed at 161f9ee, where the function checks pass), left equiv open, and was stopped in its faults check
-     - ``make signoff-restart``, clean worktree of fc24802 (same record)
-     - Sign-off's equiv check: its sweep can't decide the parity, CRC and scrambler cones that
-       synthesis of the patched RTL built anew. The equivalence step proves the ECO netlist equal to
-       that netlist and to the patched RTL, and sign-off's rtl check passes
+     - ``SIGNOFF PASS oberalp_tx_restart: 30 passed``, and the project's layout, scan and reset checks pass
+     - the same run
+     - Nothing at sign-off. As the base
 
 A chip that needs no per-port restart can take either. To switch, point the chip's library and
 netlist paths from ``build/handoff/base`` to ``build/handoff/restart`` (or back). Every view of a
@@ -171,7 +169,7 @@ because the default via arrays break the spacing rules there.
 Static IR drop must stay within 3% of 0.7 V on each rail, from the chip's supply to the cells. The
 block's own drop, measured with the supply at its M8 pins, takes about half of that.
 
-.. list-table:: Static IR drop, base revision, 248.2 mW (whole sign-off of release 1.1, 0a3390b)
+.. list-table:: Static IR drop, base revision, 246.5 mW (whole sign-off of release 1.2, 7bdc023)
    :header-rows: 1
 
    * - Rail
@@ -188,9 +186,9 @@ block's own drop, measured with the supply at its M8 pins, takes about half of t
      - 1.36% (9.5 mV)
 
 The chip's grid must therefore hold its drop to the block's straps within 1.36% (9.5 mV) on VSS and
-1.57% on VDD at the block's 248.2 mW. The figures rest on 1.5 mW in each 32x46 and 3 mW in each
+1.57% on VDD at the block's 246.5 mW. The figures rest on 1.5 mW in each 32x46 and 3 mW in each
 128x64 register file, estimates beside the macros' own Liberty power. The restart revision's whole
-sign-off (29ccd79) measured the same drop, 1.43% on VDD and 1.64% on VSS at 248.2 mW.
+sign-off in the same run measured the same drop, 1.43% on VDD and 1.64% on VSS at 246.5 mW.
 
 Clocks
 ------
@@ -226,30 +224,32 @@ ideal clocks OpenSTA takes the clock tree path back out of those arcs.
      - FF
      - Run, commit
    * - ``clk``, mean at the port registers
-     - 313.9 ps
-     -
-     - whole sign-off, 8f7715b
+     - 209.9 ps
+     - 135.1 ps
+     - whole sign-off, 7bdc023
    * - ``clk``, clock tree path in the timing views, early to late
-     - 262.0 to 333.7 ps
-     - 145.4 to 187.5 ps
-     - base views, layout of 8f7715b
+     - 185.5 to 251.1 ps
+     - 118.1 to 158.9 ps
+     - base views, layout of 7bdc023
    * - ``reg_clk``, clock tree path in the timing views, early to late
-     - 52.1 to 60.1 ps
-     - 29.4 to 34.8 ps
-     - base views, layout of 8f7715b
+     - 36.8 to 42.9 ps
+     - 24.5 to 27.9 ps
+     - base views, layout of 7bdc023
    * - ``clk``, clock tree path in the restart revision's views
-     - 262.1 to 333.7 ps
-     - 145.8 to 187.5 ps
-     - restart views, ECO of 99505f1
+     - 185.5 to 251.1 ps
+     - 118.2 to 158.9 ps
+     - restart views, ECO of 7bdc023
    * - ``reg_clk``, clock tree path in the restart revision's views
-     - 52.1 to 60.1 ps
-     - 29.4 to 34.8 ps
-     - restart views, ECO of 99505f1
+     - 36.8 to 42.9 ps
+     - 24.5 to 27.9 ps
+     - restart views, ECO of 7bdc023
 
 The view figures are at the smallest input slew in the tables. For example, with ideal wiring to the
 block and ``egress_valid`` launched on the same ``clk`` edge as the one at the block's pin, the fast
-view asks for the input to stay 116.5 ps after that edge (187.1 ps in the slow view), which the chip
-meets by clocking its sender later or by delaying the data.
+view of 7bdc023 asks for the input to stay 99.7 ps after that edge (141.7 ps in the slow view; the
+first entry of the pin's hold table), which the chip meets by clocking its sender later or by delaying
+the data. The clock tree is shorter than in release 1.1 (313.9 ps at SS), so a chip balanced to the
+older views must be balanced again.
 
 Resets
 ------
@@ -301,7 +301,8 @@ Test
      - 16
      - Chain outputs
 
-There are 16 chains of 1,144 or 1,145 flops, stitched by location. One chain holds the ``reg_clk``
+There are 16 chains of 1,144 or 1,145 flops, stitched by clock leaf once the clock tree stands, so
+that about 870 of the 18,250 hops on ``clk`` join flops of two leaves. One chain holds the ``reg_clk``
 registers first and then ``clk`` registers, with one lockup latch on ``reg_clk`` between the two
 parts. In shift mode (``shift.sdc``) ``scan_en`` and ``scan_mode`` are 1 and both clocks come from the
 tester in phase at 100 MHz. The tester holds both resets released while it clocks. In function both
@@ -349,8 +350,8 @@ driver and a 5 fF load. The early budget of every port is 0.
      - 178 ps
      - 4 ns each way
 
-For example, at SS the block's ``clk`` registers see an edge 313.9 ps after the ``clk`` pin, so an
-``egress_data`` bit may reach its pin up to 445 ps after that, 758.9 ps after the edge at the pin.
+For example, at SS the block's ``clk`` registers see an edge 209.9 ps after the ``clk`` pin, so an
+``egress_data`` bit may reach its pin up to 445 ps after that, 654.9 ps after the edge at the pin.
 A lane output is valid at its pin 356 ps before the next edge at the block's registers, and that
 is the time the chip's path from the pin to its register has.
 

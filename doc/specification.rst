@@ -488,8 +488,9 @@ own, driven from the net above the nearest leaf buffer.
   still open is abandoned; its write may or may not have taken effect.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. There
-are sixteen scan chains, stitched by location after the first global placement. Clock gates carry a
-test enable tied to ``scan_en``.
+are sixteen scan chains, stitched by location after the first global placement and again by clock
+leaf once the clock tree stands, so that few hops join flops of two leaves. Clock gates carry a test
+enable tied to ``scan_en``.
 
 Latency
 -------
@@ -530,7 +531,8 @@ Floorplan
 
 Data flows from west to east. The standard-cell area is estimated at 9,300 um2 and the macros take
 2,835 um2, so 48% utilization of cells and macros gives a core of about 25,300 um2, some 195 by 130 um at
-a width of 1.5 times the height. The outline is fixed from the first synthesis, with scan flops.
+a width of 1.5 times the height. The outline is fixed from the first synthesis at full size, with scan
+flops: 263.25 by 175.5 um, which the floorplan takes as given.
 
 From west to east: the ingress behind the egress pins, the staging banks with their pins facing the
 frame stage, the frame stage and transcoder, the residue bank, the encoder with the parity bank beside

@@ -141,6 +141,16 @@ frames over 30 seeds (including grants of one port one cycle apart), the calenda
 register port under every port map with staggered enables, and the reference model's self-test,
 which must fail on a flipped bit, a missing marker, a bad FCS and a short gap.
 
+A fifth bench (``tests/unit/calendar_tb.sv``) drives the slot calendar alone, over all eight port maps,
+with ``PORT_ENABLE`` writes at seeded random moments 30 to 200 cycles apart and the marker spacing
+varied, and asserts the bounds after a change of ``port_enable`` that the restart revision's analysis
+rests on (Restarts near state changes, below). ``group_idle`` and the masking of a 100GbE pair's odd
+port are the bench's copies of the register file's logic. ``make unit`` runs it on the base's calendar
+over seeds 1 to 5, ``make restart-unit`` on the restart revision's patched calendar with no restart,
+and CI runs both, about 35 s each. Each bound, tightened by one, fails its run
+(``-GSTOP_BOUND=13`` and the like), as do scratch copies of the patched calendar whose drain stops one
+cycle late, whose start ticks come every six words, or whose 100GbE slots are split unevenly.
+
 Lane traces
 -----------
 
@@ -206,7 +216,8 @@ line coverage at 98.6% (1,109 of 1,125) and branch coverage at 97.7% (465 of 476
 Three mutants survived that run. Mutant 104 is now caught, and the other two rest on a fact of the
 calendar that a checker of ``make bench`` asserts over every testbench run. The base's sign-off for release 1.1
 (0a3390b), with ``same_cycle`` among its runs, drew 30 of 30 and 18 of 20 (94 and 110 surviving), with
-98.6% of lines and 97.7% of branches covered.
+98.6% of lines and 97.7% of branches covered, and the release 1.2 run (7bdc023) drew the same for both
+revisions.
 
 Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is
 not counting) lets port 2 win in the first cycle after it is armed, before its reserve is inside the
@@ -389,11 +400,35 @@ Restarts near state changes
 Some cycles can't hold a restart's access, because the register port can't place one there. A port is
 granted in two consecutive cycles when a disable frees the slot that the disabled port would have
 taken. A 100GbE port is then granted at a reserve of 3173 or less with its half-word phase clear, so it
-is still inside the window after the grant. A simulation of the calendar alone, over every port map with
-enables and disables at random moments at least 30 cycles apart, found such pairs only in the first three
-cycles after a bit of ``port_enable`` fell. In the same simulation a port stopped at most 14 cycles after
-its ``port_enable`` fell, was armed at most 6 cycles after it rose, and the group went idle at most 16
-cycles after the last fall. After complete handshakes two register accesses are at least 30 core cycles
+is still inside the window after the grant. The calendar's unit bench (``make unit`` and ``make
+restart-unit``, Unit benches above) asserts the bounds that follow, on both revisions' calendars, over
+all eight port maps with enables and disables at random moments at least 30 cycles apart. The figures
+are the worst of seeds 1 to 5, the same on both calendars:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Bound, counted from the first cycle with the new ``port_enable``
+     - Asserted
+     - Worst seen
+   * - The second of two grants of one port in consecutive cycles, from the last fall of a bit
+       (decision cycle; such pairs come only in port maps with two 100GbE pairs)
+     - 3
+     - 3
+   * - A port's last running cycle, from the fall of its bit
+     - 14
+     - 14
+   * - A port's start tick, from the rise of its bit
+     - 6
+     - 6
+   * - The group's first idle cycle, from the last fall
+     - 16
+     - 16
+
+Grants one cycle apart are rare: about 46 in a seed's 4,000 writes, and the worst case of 3 came in
+one seed of five. The bench shows these bounds over the runs that it makes, not for every order of
+events. After complete handshakes two register accesses are at least 30 core cycles
 apart (Requests that meet a restart, in the interface document). So no restart falls between two grants
 one cycle apart, nor in the cycle in which its port is armed. As long as the write that changed
 ``port_enable`` was not abandoned, no restart falls in the cycle in which its port stops or the group goes
@@ -676,8 +711,9 @@ The run checks the outcome of a restart in the stop cycle only through the next 
 codeword 0 whether the port was taken as draining or as stopped, so it can't tell which rule the block
 applied. ``restart_checks`` holds only over the runs of ``make restart-bench``, its assertions about stops,
 the group going idle and draining ports exclude every restart with a register-port reset in the 28
-cycles before it, and the bounds after a change of ``port_enable`` come from a simulation of the calendar
-alone that is not part of the project. The disable that
+cycles before it, and the bounds after a change of ``port_enable`` rest on the calendar's unit bench,
+which samples the orders of events and proves none of them, with the register file's part modelled in
+the bench. The disable that
 gives port 4 grants one cycle apart in ``restart_grants`` holds only as long as every cycle of the run
 before it stays the same. Whether a frame with a block in the skipped transcoded block arrives is left
 open, as the interface allows. The receiver treats that block as lost whenever scrambled bits were left

@@ -31,14 +31,18 @@ Every target builds in ``RESTART_BUILD``, ``build/restart`` by default.
 Target                     Result
 ========================== ================================================================
 ``restart-src``            The patched copy of ``rtl/``, ``models/`` and ``tb/`` in ``src/``
-``restart-synth``          Synthesis of the patched RTL in ``synth/``, as the base's
+``restart-synth``          Synthesis of the patched RTL in ``synth/``, as the base's, with the
+                           base's border times for the units built apart
+``restart-cones``          The two revisions' netlists compared cone by cone; fails unless the
+                           units that the patch leaves alone have the same cells in both
+``restart-unit``           The calendar's unit bench on the patched calendar, with no restart
 ``restart-trace-compare``  Lane traces of the sustained workload against the first verified release
 ``restart-bench``          Every testbench run on the copy
 ========================== ================================================================
 
 The copy is made again only when the content of its inputs changes (the tree's design files, the
-patches and ``restart.mk``), and synthesis only when the patched RTL, the constraints or the
-synthesis script change. Both patches must apply with no fuzz.
+patches and ``restart.mk``), and synthesis only when the patched RTL, the constraints, the
+synthesis script or the base's border times change. Both patches must apply with no fuzz.
 
 The copy's ``design.json`` names every file from the project root, as sign-off reads it, so the
 sign-off configuration of the revision names ``build/restart/src/design.json`` and runs from the

@@ -389,8 +389,10 @@ Figures
    * - Frames lost to restarts
      - 828
    * - Run length and CPU time
-     - 84,009 cycles, 3 to 5 s of Verilator CPU on a loaded machine. The sixteen runs take about 40 s
-       together
+     - 84,009 cycles, 3 to 5 s of Verilator CPU on a loaded machine with the C++ compiled at -O1, the
+       build of release 1.1; the sixteen runs took about 40 s together, after some 25 minutes of
+       compiling. ``make bench`` and ``make restart-bench`` now compile at -O0 (147 s): this run takes
+       26.9 s, and the sixteen, four at a time, about 3 minutes with the build
    * - ``FIGURE restart_first_word_cycles``, a goal of the restart revision's sign-off
      - 17 (at most 18)
 

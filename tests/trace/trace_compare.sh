@@ -23,7 +23,7 @@ trace() {
   files=$(python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' "$2/design.json" "$3")
   sources="$(ls "$2"/models/*.sv) $files"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
-    --top-module trace_top -Mdir "$dir" -o trace -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+    --top-module trace_top -Mdir "$dir" -o trace -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     $sources $cells "$root/tb/oberalp_ref_pkg.sv" "$root/tb/oberalp_tx_tb.sv" "$root/tests/trace/trace_top.sv" \
     > "$dir/build.log" 2>&1 || { tail -n 20 "$dir/build.log"; echo "trace-compare: $name does not build"; exit 1; }
   (cd "$root" && "$dir/trace" +verilator+seed+1 +test=workload +period_ns=0.8888 +trace="$dir/lanes.trace" \

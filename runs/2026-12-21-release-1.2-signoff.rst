@@ -208,6 +208,9 @@ From the same build, at 7bdc023: ``make restart-cones`` found every end point of
 the same in both revisions (43,756 of 43,756), and ``make test-restart-cones`` failed on its planted
 fault as it should; ``make handoff`` wrote and read back both revisions' views; ``make picture`` drew
 ``doc/images/layout.png``. ``make cell-kinds`` gave the counts of ``2026-12-21-area-recovery.rst``.
+Later, on the same RTL and testbench, ``make trace-compare`` and ``make restart-trace-compare`` each
+found 2,221 cycles of lane words equal to the first verified release, and ``.ci/run`` passed in a clean
+clone of 534dfe4 with an empty HOME: 7 passed, 0 failed, 856 s.
 
 Not run: the sign-off command's ``--release`` bars at this commit. The run took 2 hours 58 minutes,
 within the five hours that a session allows for it, so no ``patience`` or other change was needed to

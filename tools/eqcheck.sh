@@ -2,7 +2,10 @@
 # Equivalence of a layout netlist with the RTL, in two proofs that chain: the RTL against the
 # synthesized netlist, guided by the synthesis' stages, then the synthesized netlist against the
 # layout's, register by register.
-# eqcheck.sh GATESYN EQCHECK SOURCES SYNTH_NETLIST STAGES LAYOUT_NETLIST DIR
+# eqcheck.sh GATESYN EQCHECK SOURCES SYNTH_NETLIST STAGES LAYOUT_NETLIST DIR [NAMES]
+# NAMES pairs layout instances with the synthesized netlist's registers, a pair a line: spare flops
+# that an ECO took for new registers keep their spare names in the layout, and the proof's copy of
+# the layout netlist takes the register names instead.
 set -euo pipefail
 gatesyn=$1
 eqcheck=$2
@@ -11,6 +14,7 @@ synth_netlist=$(realpath "$4")
 stages=$(realpath "$5")
 layout_netlist=$(realpath "$6")
 work=$(realpath -m "$7")
+names=${8:+$(realpath "$8")}
 top=oberalp_tx
 
 # eqcheck refuses a path through a link and inputs in its working folder: each proof runs in the
@@ -87,15 +91,42 @@ cp -r "$stages" in/stages
 "$eqcheck" --config job.yaml
 
 # The synthesized netlist against the layout's. The layout keeps every register's name, and its
-# spare flops and lockup latches feed only the scan path, which the held scan enable shuts.
+# unused spare flops and lockup latches feed only the scan path, which the held scan enable shuts.
+# The restart revision's register sits on spare flops, which keep their spare names; it reads the
+# request fields, which no reset sets, so, as in the proof above, a register that no reset sets may
+# hold any value once the reset has been seen.
 cd "$work/layout"
 cp ../rtl/in/synth.v ../rtl/in/reference.v.boxes in/
 strip_scan_outputs "$layout_netlist" in/layout.v
+if [ -n "$names" ]; then
+  python3 - "$names" in/layout.v in/synth.v <<'EOF'
+import re, sys
+pairs = [line.split() for line in open(sys.argv[1]) if line.strip() and not line.startswith("#")]
+text = open(sys.argv[2]).read()
+synth = open(sys.argv[3]).read()
+for pair in pairs:
+    if len(pair) != 2:
+        sys.exit(f"eqcheck.sh: can't read the pair {pair} in {sys.argv[1]}")
+    spare, register = pair
+    # the register's instance in the synthesized netlist: its RTL name and synthesis's suffix
+    found = set(re.findall(r"\n\s*\w+\s+\\(" + re.escape(register) + r"(?:\$\S*)?)\s*\(", synth))
+    if len(found) != 1:
+        sys.exit(f"eqcheck.sh: {register} names {len(found)} registers of the synthesized netlist")
+    register = found.pop()
+    text, count = re.subn(r"(\n\s*\w+\s+)" + re.escape(spare) + r"(\s*\()",
+                          lambda match: match.group(1) + "\\" + register + " " + match.group(2), text)
+    if count != 1:
+        sys.exit(f"eqcheck.sh: {spare} stands {count} times in the layout netlist")
+open(sys.argv[2], "w").write(text)
+print(f"eqcheck.sh: {len(pairs)} spare flops take their registers' names")
+EOF
+fi
 {
   echo "input_paths:"
   echo "  - ['in/synth.v', 'in/reference.v.boxes']"
   echo "  - ['in/layout.v', 'in/reference.v.boxes']"
   common_keys
   echo "mode: replace"
+  echo "unset_registers: chosen_after_reset"
 } > job.yaml
 "$eqcheck" --config job.yaml

@@ -18,6 +18,12 @@ SYNTHESIZE = SYNTH_KEEP_UNITS="$(SYNTH_KEEP_UNITS)" SYNTH_BORDERS="$(6)" \
   $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; false; }
 
+# Synthesis onto the spare kinds alone, for a metal-only change:
+# $(call SYNTHESIZE_SPARES,TOP,SOURCE_LIST,KINDS,OUT_DIR)
+SPARE_SYNTHESIS_SCRIPTS := $(TOOLS_DIR)/synth_spares.tcl
+SYNTHESIZE_SPARES = $(GATESYN) $(TOOLS_DIR)/synth_spares.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; false; }
+
 # The layout flow: $(call FLOW,TARGETS)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_CORES) $(1)
@@ -31,8 +37,14 @@ export CTS_ARGS := -sink_clustering_enable -balance_levels -repair_clock_nets -m
 export POST_DETAIL_ROUTE_TCL := $(TOOLS_DIR)/routed_repair.tcl
 
 # Equivalence of the last netlist of the flow with the RTL, through the synthesized netlist:
-# $(call EQUIVALENCE,SOURCE_LIST,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,DIR)
-EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $(4) $(5)
+# $(call EQUIVALENCE,SOURCE_LIST,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,DIR[,NAMES])
+EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $(4) $(5) $(6)
+
+# The restart register against the access-cycle form of the request, proved from reset:
+# $(call RESTART_DECODE_PROOF,SOURCE_DIR,FORM_PATCH,DIR[,CANDIDATE_PATCH])
+RESTART_DECODE_PROOF = $(TOOLS_DIR)/restart_decode_proof.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $(4)
+PROOF_VERDICT = Verdict: EQUIVALENT
+PROOF_DIFFERENCE = Verdict: NOT-EQUIVALENT
 
 # The equivalence step under the checker's own name
 .PHONY: eqcheck

@@ -14,8 +14,8 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/oberalp_tx.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Libraries
-# Flops, clock buffers, taps and fill are RVT, the first flavour named; logic is LVT, and SLVT is
-# left to timing repair.
+# Flops, taps and fill are RVT, the first flavour named; logic and the tree builder's clock buffers
+# are LVT (cts.tcl), and SLVT is left to timing repair.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 REGISTER_FILES      = fakeregfile_128x64 fakeregfile_32x46
@@ -59,6 +59,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl
 export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/resize.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl
+
+# Setup is repaired after placement too (place_repair.tcl), so that the placed design's slack tells
+# what the layout will reach. Without it the placed design was 536 ps short of the clock at SS, and
+# the repair after the tree did all the setup work.
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 export SKIP_REPORT_METRICS = 1
 

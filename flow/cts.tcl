@@ -1,4 +1,5 @@
-# Before the clock tree: register-file clock pins off the tree, clock wires estimated on M5
+# Before the clock tree: register-file clock pins off the tree, LVT clock buffers, clock wires
+# estimated on M5
 
 set block [ord::get_db_block]
 
@@ -52,6 +53,13 @@ if {![llength $::macro_clock_pins]} {
   error "cts: no register-file clock pin found"
 }
 puts "cts: [llength $::macro_clock_pins] register-file clock pins taken off the clock nets"
+
+# Clock buffers
+# The tree is built of LVT buffers. Left to pick the flavour, the builder took SLVT and LVT on a
+# placement that missed its clock by 536 ps, and RVT on the same design repaired to meet it. The RVT
+# tree came about 100 ps later at SS, which cost setup slack after the tree and up to 900 more hold
+# buffers.
+set_cts_config -buf_list [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_L $size}]
 
 # Clock wires
 # The platform estimates clock wires at 51 ohm/um. They are routed on M4 and above, at about 20, so

@@ -5,7 +5,7 @@ LAYOUT_REPORT_DIR ?= $(FLOW_BUILD)/layout_reports
 LAYOUT_REPORT_RUN = $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
   LOG_DIR=$(LAYOUT_REPORT_DIR) REPORTS_DIR=$(LAYOUT_REPORT_DIR))
 
-.PHONY: headroom cell-kinds placed-loop
+.PHONY: headroom cell-kinds placed-loop placed-slack
 
 # The reports read the final database as it stands and never start a layout step.
 headroom:
@@ -38,3 +38,13 @@ cell-kinds:
 	SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt \
 	  CELL_STAGES="$(CELL_STAGES)" INVENTORY_DIR=$(LAYOUT_REPORT_DIR) \
 	  $(call LAYOUT_REPORT_RUN,cell_kinds)
+
+# Setup slack and TNS at the slow corner on the placed design before the clock tree, the figure by
+# which the setup repair at placement is judged. PLACED_STAGE and PLACED_SDC name its database and
+# constraints.
+PLACED_STAGE ?= 3_5_place_dp
+PLACED_SDC   ?= $(FLOW_SDC)
+
+placed-slack:
+	mkdir -p $(LAYOUT_REPORT_DIR)
+	PLACED_STAGE=$(PLACED_STAGE) PLACED_SDC=$(PLACED_SDC) $(call LAYOUT_REPORT_RUN,placed_slack)

@@ -283,3 +283,13 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - 121,652 placed cells, 79 added by the ECO, 0 moved; equiv proved in 578 s; 246.5 mW
      - ``2026-12-21-release-1.2-signoff.rst``
+   * - Setup repair at placement, then the clock tree in LVT (four runs, six density trials)
+     - c9e58b0, flow of 1c16ddf with ``flow/place_repair.tcl`` and LVT clock buffers
+     - final, sign-off's slack, electrical and power checks
+     - +34.5 (placed +37.6)
+     - 0
+     - +11.5
+     -
+     - 0
+     - 7,703 cells added, 1,939 hold buffers; 245.7 mW
+     - ``2026-12-21-placement-repair.rst``

@@ -87,8 +87,8 @@ $(FLOORPLAN_DB): $(FLOW_STAMPS)/floorplan
 
 # Placement: first global placement, spares and scan chains, pins, global placement, repair and
 # legalisation
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(OBERALP_ROOT)/flow/,place.tcl scan.tcl spares.tcl resize.tcl ties.tcl \
-  place_repair.tcl)
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(addprefix $(OBERALP_ROOT)/flow/,place.tcl scan.tcl spares.tcl spare_plan.tcl \
+  spare_kinds.txt resize.tcl ties.tcl place_repair.tcl)
 
 $(FLOW_STAMPS)/place: FORCE | $(FLOORPLAN_DB)
 	$(call stamp,$@,$(PLACE_INPUTS),$(TOOL_VERSIONS))

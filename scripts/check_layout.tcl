@@ -96,13 +96,17 @@ if {![info exists ::env(SYNTH_RESULTS)] || ![file exists $::env(SYNTH_RESULTS)]}
     fail "no cell count in $::env(SYNTH_RESULTS)"
   }
 }
+# Spare cells and their ties are the floorplan's plan, not the layout steps' growth, and count apart.
 set placed 0
 set macros 0
+set spares 0
 set hold_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     incr macros
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spares
   } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     incr placed
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -112,8 +116,8 @@ foreach inst [$block getInsts] {
 }
 if {$synthesized ne ""} {
   set added [expr {$placed - ($synthesized - $macros)}]
-  puts [format "check_layout: %d placed cells, %d synthesized, %d added by the layout steps, %d of them hold buffers" \
-    $placed [expr {$synthesized - $macros}] $added $hold_buffers]
+  puts [format "check_layout: %d placed cells and %d spares, %d synthesized, %d added by the layout steps, %d of them hold buffers" \
+    $placed $spares [expr {$synthesized - $macros}] $added $hold_buffers]
   if {$added > $added_limit} {
     fail "$added cells added by the layout steps, over $added_limit"
   }

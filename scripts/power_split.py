@@ -8,7 +8,7 @@ Clock network: clock tree buffers and inverters, the register files' clock buffe
 gates. Registers: flops and latches. Register files: the macros, as their timing views give them;
 sign-off's own figure adds the power that its configuration states for them (power.macro_mw), which
 the table does not. Combinational logic: the rest, with hold buffers, repair buffers and tie cells
-shown inside it. Fails on a file without the expected
+shown inside it, and the spare cells of every group (names spare_*). Fails on a file without the expected
 columns, a line it can't read, or no instance."""
 import csv
 import re
@@ -51,6 +51,12 @@ def main():
                     for index, value in enumerate(parts + [total]):
                         entry[index] += value
                     entry[4] += 1
+            if name.startswith("spare_"):
+                inside.setdefault("spare cells", [0.0, 0.0, 0.0, 0.0, 0])
+                entry = inside["spare cells"]
+                for index, value in enumerate(parts + [total]):
+                    entry[index] += value
+                entry[4] += 1
             groups.setdefault(group, [0.0, 0.0, 0.0, 0.0, 0])
             entry = groups[group]
             for index, value in enumerate(parts + [total]):
@@ -69,6 +75,9 @@ def main():
         entry = inside.get(kind, [0.0, 0.0, 0.0, 0.0, 0])
         print(f"  of which {kind:17} {entry[4]:9d} {entry[0] * 1e3:9.2f} {entry[1] * 1e3:9.2f} {entry[2] * 1e3:9.2f} "
               f"{entry[3] * 1e3:9.2f} {100 * entry[3] / whole:5.1f}%")
+    entry = inside.get("spare cells", [0.0, 0.0, 0.0, 0.0, 0])
+    print(f"{'spare cells, in all groups':28} {entry[4]:9d} {entry[0] * 1e3:9.2f} {entry[1] * 1e3:9.2f} "
+          f"{entry[2] * 1e3:9.2f} {entry[3] * 1e3:9.2f} {100 * entry[3] / whole:5.1f}%")
     print(f"{'all':28} {count:9d} {'':9} {'':9} {'':9} {whole * 1e3:9.2f}")
 
 

@@ -8,16 +8,19 @@ build applies to a copy.
 Files
 -----
 
-======================== ==================================================================
-File                     Contents
-======================== ==================================================================
-``restart-rtl.patch``    The RTL change, for ``patch -p1`` on ``rtl/*.sv``
-``restart-bench.patch``  The testbench change, for ``patch -p1`` on ``tb/*.sv``
-``restart.mk``           The make targets of the revision, included by the Makefile
-======================== ==================================================================
+============================= =============================================================
+File                          Contents
+============================= =============================================================
+``restart-rtl.patch``         The RTL change, for ``patch -p1`` on ``rtl/*.sv``
+``restart-bench.patch``       The testbench change, for ``patch -p1`` on ``tb/*.sv``
+``restart_spare_logic.sv``    The change's new logic in terms of the base layout's nets, which
+                              synthesis maps onto the spare kinds for the metal-only ECO
+``restart.mk``                The make targets of the revision, included by the Makefile
+============================= =============================================================
 
-The RTL patch makes the restart request in the register file from the access registers, for the
-access cycle alone, and removes the request and strobe registers that nothing read. The slot
+The RTL patch holds the restart request in a register of the register file, decided in the cycle
+that loads the access registers from the same request fields, so that it is high in the access cycle
+alone, and removes the request and strobe registers that nothing read. The slot
 calendar clears the codeword fields of each port it names, and the half-word phase only when the
 port is stopped. The distributor empties a lane when the port that owns it is restarted while
 stopped (in 100GbE mode the even port of the pair owns both lanes).
@@ -38,7 +41,14 @@ Target                     Result
 ``restart-unit``           The calendar's unit bench on the patched calendar, with no restart
 ``restart-trace-compare``  Lane traces of the sustained workload against the first verified release
 ``restart-bench``          Every testbench run on the copy
+``restart-spare-need``     What the change needs as a metal-only ECO, by spare kind and region,
+                           counted on the routed base with no spare taken
 ========================== ================================================================
+
+The ECO itself (``flow/eco.tcl``, targets in ``flow/eco.mk``) is a metal-only change of the base's
+final database: the new logic and the ``restart`` register take spare cells of the base, the base
+cells that it frees are disconnected and tied in place, and only wires and vias change. The
+specification's Construction section gives the plan.
 
 The copy is made again only when the content of its inputs changes (the tree's design files, the
 patches and ``restart.mk``), and synthesis only when the patched RTL, the constraints, the

@@ -96,7 +96,7 @@
      end else begin
        case (access_address)
          ADDRESS_PORT_MAP: begin
-@@ -96,12 +94,14 @@
+@@ -96,12 +94,23 @@
          end
          ADDRESS_PORT_ENABLE: enable <= access_data[5:0];
          ADDRESS_MARKER_SPACING: marker_spacing <= access_data[15:0];
@@ -107,12 +107,21 @@
    end
  
 +  // Restart command, for the access cycle alone
-+  assign restart = (write && access_address == ADDRESS_PORT_COMMAND) ? access_data[5:0] : '0;
++  // It is decided one cycle early, in the cycle that takes the request's fields into the access
++  // registers, from the same fields under the same condition. The access cycle always follows that
++  // cycle, so the register holds the command exactly while write and access_address show it.
++  always_ff @(posedge clk) begin
++    if (!reset && requested && !captured && !acknowledge && request_write
++        && request_address == ADDRESS_PORT_COMMAND)
++      restart <= request_data[5:0];
++    else
++      restart <= '0;
++  end
 +
    // The odd port of a 100GbE pair is unused
    for (genvar port = 0; port < 6; port++) begin : port_use
      if (port % 2 == 0) begin : even
-@@ -126,12 +126,10 @@
+@@ -126,12 +135,10 @@
        group_idle <= 1'b1;
        map_refused <= 1'b0;
        underrun_seen <= 1'b0;

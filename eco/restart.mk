@@ -81,6 +81,23 @@ $(RESTART_NETLIST): $(RESTART_STAMPS)/synth
 restart-unit: $(RESTART_SRC)/design.json
 	RESTART_SRC=$(RESTART_SRC) $(OBERALP_ROOT)/tests/unit/run_calendar.sh restart 1 5
 
+# The restart register, decided one cycle early, against the access-cycle form of the request
+# (tests/cases/restart_access_decode.patch): the register file of the patched copy proved equal to
+# that form from reset. With the planted fault of tests/cases/restart_decode_fault.patch the proof
+# must find the difference.
+.PHONY: restart-decode-proof test-restart-decode-proof
+restart-decode-proof: $(RESTART_SRC)/design.json
+	$(call RESTART_DECODE_PROOF,$(RESTART_SRC),$(OBERALP_ROOT)/tests/cases/restart_access_decode.patch,$(RESTART_BUILD)/decode_proof) \
+	  > $(RESTART_BUILD)/decode_proof.log 2>&1 || { tail -5 $(RESTART_BUILD)/decode_proof.log; exit 1; }
+	grep -o '$(PROOF_VERDICT)[^:]*' $(RESTART_BUILD)/decode_proof.log
+
+test-restart-decode-proof: $(RESTART_SRC)/design.json
+	status=0; $(call RESTART_DECODE_PROOF,$(RESTART_SRC),$(OBERALP_ROOT)/tests/cases/restart_access_decode.patch,$(RESTART_BUILD)/decode_fault,$(OBERALP_ROOT)/tests/cases/restart_decode_fault.patch) \
+	  > $(RESTART_BUILD)/decode_fault.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '$(PROOF_DIFFERENCE)' $(RESTART_BUILD)/decode_fault.log; then \
+	  echo "the decode proof did not find the planted fault (exit $$status)"; tail -5 $(RESTART_BUILD)/decode_fault.log; exit 1; fi
+	grep -o 'Found difference for PO: restart[^ ]*' $(RESTART_BUILD)/decode_fault.log | head -1
+
 # Lane traces of the sustained workload against the first verified release. No restart is written
 # in that run, so the traces must be equal.
 restart-trace-compare: $(RESTART_SRC)/design.json

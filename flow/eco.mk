@@ -8,22 +8,83 @@ RESTART_FINAL   := $(RESTART_BUILD)/final
 RESTART_GDS     := $(RESTART_FINAL)/oberalp_tx.gds
 RESTART_FLOW_ARGS = WORK_HOME=$(RESTART_FLOW) FLOW_VARIANT=restart
 
-.PHONY: restart-eco restart-final restart-equivalence
+.PHONY: restart-eco restart-final restart-equivalence restart-spare-need
 
 restart-eco: $(RESTART_RESULTS)/6_1_fill.odb
 restart-final: $(RESTART_GDS)
 restart-equivalence: $(RESTART_BUILD)/equivalence/passed
 
-# The ECO, from the base's final database and constraints
-$(RESTART_RESULTS)/6_1_fill.odb: $(FINAL_GDS) $(OBERALP_ROOT)/flow/eco.tcl
-	rm -rf $(RESTART_FLOW)
+# The restart's new logic on the spare kinds alone (eco/restart_spare_logic.sv), a module for each
+# region that takes its gates
+SPARE_LOGIC_DIR := $(RESTART_BUILD)/spare_logic
+SPARE_LOGIC_MODULES := register_file=restart_request_logic calendar=restart_calendar_logic \
+  distributor=restart_lane_logic
+RESTART_SPARE_LOGIC := $(foreach entry,$(SPARE_LOGIC_MODULES),$(SPARE_LOGIC_DIR)/$(lastword $(subst =, ,$(entry))).v)
+RESTART_REQUEST_LOGIC := $(SPARE_LOGIC_DIR)/restart_request_logic.v
+ECO_SPARE_LOGIC = $(foreach entry,$(SPARE_LOGIC_MODULES),$(firstword $(subst =, ,$(entry)))=$(SPARE_LOGIC_DIR)/$(lastword $(subst =, ,$(entry))).v)
+SPARE_FILES := $(OBERALP_ROOT)/flow/spare_plan.tcl $(OBERALP_ROOT)/flow/spare_kinds.txt
+
+$(RESTART_STAMPS)/spare_logic: FORCE
+	$(call stamp,$@,$(OBERALP_ROOT)/rtl/oberalp_pkg.sv $(OBERALP_ROOT)/eco/restart_spare_logic.sv \
+	  $(OBERALP_ROOT)/flow/spare_kinds.txt $(SPARE_SYNTHESIS_SCRIPTS),$(TOOL_VERSIONS) $(SPARE_LOGIC_MODULES))
+
+$(SPARE_LOGIC_DIR)/passed: $(RESTART_STAMPS)/spare_logic
+	rm -rf $(SPARE_LOGIC_DIR)
+	mkdir -p $(SPARE_LOGIC_DIR)
+	printf '%s\n' $(OBERALP_ROOT)/rtl/oberalp_pkg.sv $(OBERALP_ROOT)/eco/restart_spare_logic.sv > $(SPARE_LOGIC_DIR)/sources.txt
+	@for entry in $(SPARE_LOGIC_MODULES); do module=$${entry#*=}; mkdir -p $(SPARE_LOGIC_DIR)/$$module; \
+	  $(call SYNTHESIZE_SPARES,$$module,$(SPARE_LOGIC_DIR)/sources.txt,$(OBERALP_ROOT)/flow/spare_kinds.txt,$(SPARE_LOGIC_DIR)/$$module) || exit 1; \
+	  cp $(SPARE_LOGIC_DIR)/$$module/$$module.v $(SPARE_LOGIC_DIR)/$$module.v; \
+	  echo "$$module: $$(grep '^cells' $(SPARE_LOGIC_DIR)/$$module/results.txt)"; done
+	python3 $(OBERALP_ROOT)/scripts/check_decode.py $(RESTART_REQUEST_LOGIC) | tail -1
+	touch $@
+
+$(RESTART_SPARE_LOGIC): $(SPARE_LOGIC_DIR)/passed
+
+# The decode check must fail on each planted fault (tests/cases/decode_faults.py)
+DECODE_FAULT_CASES := xor unqualified reconverge
+.PHONY: test-check-decode
+test-check-decode: $(SPARE_LOGIC_DIR)/passed
+	mkdir -p $(RESTART_BUILD)/decode_faults
+	@for case in $(DECODE_FAULT_CASES); do \
+	  python3 $(OBERALP_ROOT)/tests/cases/decode_faults.py $$case $(RESTART_REQUEST_LOGIC) $(RESTART_BUILD)/decode_faults/$$case.v || exit 1; \
+	  if python3 $(OBERALP_ROOT)/scripts/check_decode.py $(RESTART_BUILD)/decode_faults/$$case.v > $(RESTART_BUILD)/decode_faults/$$case.log 2>&1; then \
+	    echo "check_decode passed the fault $$case"; exit 1; fi; \
+	  expected=$$(grep "^$$case " $(OBERALP_ROOT)/tests/cases/decode_faults.expected | cut -d' ' -f2-); \
+	  test -n "$$expected" || { echo "no expected message for $$case"; exit 1; }; \
+	  grep -Eq "$$expected" $(RESTART_BUILD)/decode_faults/$$case.log || { echo "$$case not reported: $$expected"; exit 1; }; \
+	  echo "check_decode failed on $$case: $$(tail -1 $(RESTART_BUILD)/decode_faults/$$case.log)"; \
+	done
+
+# The ECO, from the base's final database and constraints. It runs again when the content of the
+# base's database, the script, the spare plan or the new logic changes.
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(OBERALP_ROOT)/flow/eco.tcl \
+  $(SPARE_FILES) $(RESTART_SPARE_LOGIC)
+ECO_RUN = ECO_SPARE_LOGIC="$(ECO_SPARE_LOGIC)" \
+  $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco $(RESTART_FLOW_ARGS))
+
+$(RESTART_STAMPS)/eco: $(FINAL_GDS) $(SPARE_LOGIC_DIR)/passed FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(TOOL_VERSIONS))
+
+$(RESTART_RESULTS)/6_1_fill.odb: $(RESTART_STAMPS)/eco
+	rm -rf $(RESTART_FLOW) $(RESTART_FINAL)
 	mkdir -p $(RESTART_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(RESTART_RESULTS)/6_0_base.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(RESTART_RESULTS)/6_0_base.sdc
-	$(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco $(RESTART_FLOW_ARGS)) \
-	  > $(RESTART_BUILD)/eco.log 2>&1 || { tail -n 30 $(RESTART_BUILD)/eco.log; exit 1; }
-	grep '^eco:' $(RESTART_BUILD)/eco.log | grep -v 'leaf pins\|is spare'
+	$(ECO_RUN) > $(RESTART_BUILD)/eco.log 2>&1 || { grep '^eco:' $(RESTART_BUILD)/eco.log | tail -n 20; tail -n 20 $(RESTART_BUILD)/eco.log; exit 1; }
+	grep '^eco:' $(RESTART_BUILD)/eco.log | grep -v 'leaf pins\|is spare\|free spares'
 	test -f $@
+
+# What the change needs as a metal-only change, by kind and region, with no spare taken
+restart-spare-need: $(FINAL_GDS) $(SPARE_LOGIC_DIR)/passed
+	rm -rf $(RESTART_BUILD)/need
+	mkdir -p $(RESTART_BUILD)/need/results/asap7/oberalp_tx/restart
+	cp $(FLOW_RESULTS)/6_final.odb $(RESTART_BUILD)/need/results/asap7/oberalp_tx/restart/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(RESTART_BUILD)/need/results/asap7/oberalp_tx/restart/6_0_base.sdc
+	ECO_COUNT_ONLY=1 ECO_SPARE_LOGIC="$(ECO_SPARE_LOGIC)" $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=need WORK_HOME=$(RESTART_BUILD)/need FLOW_VARIANT=restart) > $(RESTART_BUILD)/need.log 2>&1 \
+	  || { tail -n 20 $(RESTART_BUILD)/need.log; exit 1; }
+	grep '^eco: need' $(RESTART_BUILD)/need.log
 
 # Final report, extraction and the merged GDS, with the base flow's own steps
 $(RESTART_GDS): $(RESTART_RESULTS)/6_1_fill.odb
@@ -36,11 +97,28 @@ $(RESTART_GDS): $(RESTART_RESULTS)/6_1_fill.odb
 	cp $(RESTART_RESULTS)/6_final.spef $(RESTART_FINAL)/oberalp_tx.spef
 	cp $(RESTART_RESULTS)/6_final.gds $@
 
-# Equivalence of the ECO's netlist with the patched RTL, through its synthesized netlist
+# Equivalence of the ECO's netlist with the patched RTL, through its synthesized netlist. The proof's
+# copy of the ECO netlist gives the restart register's spare flops the register's names
+# (restart_registers.txt, written by the ECO).
 $(RESTART_BUILD)/equivalence/passed: $(RESTART_GDS) $(RESTART_NETLIST)
 	rm -f $@
-	$(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_FINAL)/oberalp_tx.v,$(RESTART_BUILD)/equivalence/run)
+	$(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_FINAL)/oberalp_tx.v,$(RESTART_BUILD)/equivalence/run,$(RESTART_RESULTS)/restart_registers.txt)
 	touch $@
+
+# The equivalence step must refuse the ECO netlist with two restart flops' data inputs swapped
+# (tests/cases/restart_swap.py). A difference needs a whole register access from reset, so the proof
+# may end undecided at its budget rather than with the difference; the step refuses the netlist
+# either way, and the target prints which. It takes about 20 minutes.
+.PHONY: test-restart-equivalence
+test-restart-equivalence: $(RESTART_BUILD)/equivalence/passed
+	mkdir -p $(RESTART_BUILD)/equivalence_fault
+	python3 $(OBERALP_ROOT)/tests/cases/restart_swap.py $(RESTART_RESULTS)/restart_registers.txt \
+	  $(RESTART_FINAL)/oberalp_tx.v $(RESTART_BUILD)/equivalence_fault/oberalp_tx.v
+	status=0; $(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_BUILD)/equivalence_fault/oberalp_tx.v,$(RESTART_BUILD)/equivalence_fault/run,$(RESTART_RESULTS)/restart_registers.txt) \
+	  > $(RESTART_BUILD)/equivalence_fault/log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "the equivalence step passed the swapped restart flops"; exit 1; fi; \
+	grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(RESTART_BUILD)/equivalence_fault/log | tail -1; \
+	echo "the equivalence step refused the swapped restart flops (exit $$status)"
 
 # The project's own checks of the restart revision's layout and netlist, as the base's
 .PHONY: restart-check-layout restart-scan-check restart-reset-check

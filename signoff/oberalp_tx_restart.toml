@@ -14,17 +14,12 @@ synth = "$restart/synth/oberalp_tx.v"
 def = "$restart/final/oberalp_tx.def"
 gds = "$restart/final/oberalp_tx.gds"
 
-# The ECO starts from the base's final layout. Its cells are placed in free sites and routed on
-# the base's wires, so ports, pin shapes and their order, the outline and the clock tree stay.
+# The ECO is a metal-only change of the base's final layout: spares take the new logic, base cells
+# that it frees are disconnected in place, and only wires and vias change. The cells and their
+# places, the fill, ports, pin shapes and their order, the outline and the clock tree stay.
 [frozen]
 start = "build/flow/final/oberalp_tx.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-
-# Cells that the ECO adds or moves
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 300
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # A fresh codeword's first lane word after the restart's access, at most 18 cycles by the specification
 [[goal]]
@@ -33,15 +28,19 @@ max = 18
 
 [[goal]]
 figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"

@@ -43,8 +43,11 @@ EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $
 # The restart register against the access-cycle form of the request, proved from reset:
 # $(call RESTART_DECODE_PROOF,SOURCE_DIR,FORM_PATCH,DIR[,CANDIDATE_PATCH])
 RESTART_DECODE_PROOF = $(TOOLS_DIR)/restart_decode_proof.sh "$(GATESYN)" "$(EQCHECK)" $(1) $(2) $(3) $(4)
+# The checker's lines of a proof, as the build greps them
 PROOF_VERDICT = Verdict: EQUIVALENT
 PROOF_DIFFERENCE = Verdict: NOT-EQUIVALENT
+PROOF_ANY_VERDICT = Verdict: [A-Z-]* (exit [0-9])
+PROOF_FOUND_AT = Found difference for PO:
 
 # The equivalence step under the checker's own name
 .PHONY: eqcheck

@@ -96,7 +96,7 @@ test-restart-decode-proof: $(RESTART_SRC)/design.json
 	  > $(RESTART_BUILD)/decode_fault.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q '$(PROOF_DIFFERENCE)' $(RESTART_BUILD)/decode_fault.log; then \
 	  echo "the decode proof did not find the planted fault (exit $$status)"; tail -5 $(RESTART_BUILD)/decode_fault.log; exit 1; fi
-	grep -o 'Found difference for PO: restart[^ ]*' $(RESTART_BUILD)/decode_fault.log | head -1
+	grep -o '$(PROOF_FOUND_AT) restart[^ ]*' $(RESTART_BUILD)/decode_fault.log | head -1
 
 # Lane traces of the sustained workload against the first verified release. No restart is written
 # in that run, so the traces must be equal.

@@ -117,7 +117,7 @@ test-restart-equivalence: $(RESTART_BUILD)/equivalence/passed
 	status=0; $(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_BUILD)/equivalence_fault/oberalp_tx.v,$(RESTART_BUILD)/equivalence_fault/run,$(RESTART_RESULTS)/restart_registers.txt) \
 	  > $(RESTART_BUILD)/equivalence_fault/log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "the equivalence step passed the swapped restart flops"; exit 1; fi; \
-	grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(RESTART_BUILD)/equivalence_fault/log | tail -1; \
+	grep -o '$(PROOF_ANY_VERDICT)' $(RESTART_BUILD)/equivalence_fault/log | tail -1; \
 	echo "the equivalence step refused the swapped restart flops (exit $$status)"
 
 # The project's own checks of the restart revision's layout and netlist, as the base's

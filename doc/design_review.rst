@@ -148,7 +148,10 @@ restart run is the revision's testbench run ``+test=restart``.
      - A pending flag built from a spare flop keeps the spare's name, while the synthesized RTL names
        the register otherwise, so the equivalence proof has an unpaired register on each side
      - serious
-     - No register is added. The request is made from the existing access registers
+     - Until release 1.2 no register was added, and the request was made from the existing access
+       registers. From release 1.3 the request is a register on spare flops, decided one cycle early
+       (row M6), and the ECO writes the pairs of spare flops and register bits that the proof uses
+       (row M7)
      - ECO run, equivalence step, sign-off of the restart revision
    * - E6
      - The context table gave slot index, codeword count and marker flag as read at G, while the restart
@@ -267,3 +270,139 @@ restart run is the revision's testbench run ``+test=restart``.
        half phase is cleared with the FIFO. No RTL change
      - Restart run, case: a stopped 100GbE port restarted after odd and even numbers of slots and enabled
        again beside running ports, with every lane word checked by the receiving model
+
+Metal-only restart
+------------------
+
+For release 1.3 the restart revision became a metal-only change of the base on spare cells placed in
+the base for it (specification, Restart revision, Request and Construction). A reviewer who had only
+the specification with this plan worked through it for failing cases and ran nothing. Rows M1 to M16
+are the findings, with the test or run that now settles each, or the reason it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The six ``restart`` flops are x1 spares at the register file, and their outputs, the new clears
+       and the lane logic run unbuffered to the calendar and the distributor, where a buffered tree used
+       to drive the leaves. The timing argument covered gates, not these wires
+     - serious
+     - The new logic is built in the region of the registers that it clears, so no path leaves a region
+       and comes back; a spare BUFx4f next to the driver takes every load more than 45 um away and every
+       load of a spare gate with more than eight; spare inputs on base nets read the nearest copy of
+       the signal in the base's buffer trees. On the first plan, without these, the global routes read
+       -353 ps on a lane clear that crossed between the regions three times
+     - Restart revision's slack and electrical checks (``signoff run ... --only slack,electrical``),
+       recorded in ``runs/2026-12-21-metal-only-restart.rst``, and the whole sign-off
+   * - M2
+     - The copies of the gate that joins the clear with the core reset add fifteen loads to the core
+       reset and to ``group_idle``, far from their drivers, and the whole leaf net is rerouted
+     - serious
+     - The copies read the reset from the nearest copy in the base's tree; repeaters as in M1
+     - As M1; the ECO log lists each repeater and each input moved to a nearer copy
+   * - M3
+     - Hold on the short decode path into the ``restart`` flops, whose clock comes from any nearby leaf
+     - serious
+     - No fix in the plan; the path is timed like every other
+     - Hold at FF in the restart revision's slack check, as M1
+   * - M4
+     - The request fields reach six flops that keep their spare names: the crossing's bound may not
+       apply to them, and a glitch of the decode while the fields change would restart a port
+     - serious
+     - The constraint names the request registers as the start and the core clock as the end, so it
+       holds any endpoint. The decode's data input must be a tree of AND-type gates, the conjunction of
+       its inputs, that reads the synchronized request, ``captured``, ``acknowledge`` and the core reset:
+       any of them low holds it at 0 through every gate on its way
+     - Crossings check of the restart revision; ``scripts/check_decode.py`` on the mapped decode, which
+       ``make test-check-decode`` shows failing on an XOR, a missing qualifier and a net reached twice
+   * - M5
+     - A spare flop behind the configuration registers' clock gate, or on ``reg_clk``, would never load
+       in the cycle before an access
+     - serious
+     - The ECO takes only spare flops whose clock pin traces to the ``clk`` port through buffers and
+       inverters alone
+     - ECO run: the choice is logged per bit; the register port's two ``reg_clk`` spares are never
+       taken
+   * - M6
+     - The early ``restart`` register rests on how ``captured`` and ``acknowledge`` fall and on the
+       address bits compared; the equivalence run compares against the patched RTL and can't show it
+     - serious
+     - None needed: the register is proved against the access-cycle form
+     - ``make restart-decode-proof``: the register file with the register against the same file with
+       the access-cycle decode, proved equal from reset with every input free after it (reset, the
+       request, its fields and the handshake in any cycle). ``make test-restart-decode-proof`` shows
+       the proof finding a register that forgets ``captured``. Both run in CI
+   * - M7
+     - Pairing the spare flops with the RTL's register by function can pick the wrong bit; unmatched
+       spares, the scan-mode constraint and the base-against-revision claim are not shown
+     - serious
+     - The ECO writes the pairs (``restart_registers.txt``), and the proof's copy of the netlist gives
+       the spare flops the register's names. Scan enable is held low, as in every proof of the block
+     - ``make restart-equivalence``: both proofs equivalent. ``make test-restart-equivalence``: with two
+       flops' data inputs swapped the step refuses the netlist, but its proof ends undecided at its
+       budget (exit 2), not with the difference, since a difference needs a whole register access from
+       reset. The revision against the base with no restart rests on ``make restart-trace-compare``,
+       not on a proof
+   * - M8
+     - Routing on the frozen base may move the base's wires, clock nets among them; new long nets may
+       break antenna rules; only a full extraction covers the base's paths
+     - serious
+     - Fill means filler cells, which have no pins. Sign-off extracts the whole block, and its frozen
+       check holds the clock tree and the base layers
+     - Restart revision's frozen, drc, lvs, routing, parasitics and slack checks; the ECO's
+       ``nets_rerouted`` against the nets that it touched gives the neighbours that the router moved
+   * - M9
+     - The counts per region and kind were asserted from an earlier base
+     - must test
+     - ``make restart-spare-need`` counts the need on the base at hand, the ECO logs any spare taken
+       outside its cell's region and writes the inventory left
+     - Counts in ``runs/2026-12-21-spare-plan.rst``
+   * - M10
+     - A restart in the cycle whose tick reads a draining 100GbE port's last whole word keeps the half
+       word, unlike the promise for a stopped port
+     - must test
+     - None: the port counts as running in cycle A, as the specification's rule says
+     - Not tested. The locked testbench can't place the access on that tick (row E11)
+   * - M11
+     - The load and wire of the spare ties that take the disconnected buffers' inputs
+     - minor
+     - None
+     - Electrical check of the restart revision
+   * - M12
+     - A restart mid-frame drops the frame's tail with no error, and ``reg_ack`` may come before the
+       fresh codeword leaves the pins
+     - minor
+     - As the interface document's Port restart states
+     - Restart run, as rows E15 and E16
+   * - M13
+     - The half-word clears were given as six where the copies imply three, and the grid sets as 19
+       spares where the table gives 17
+     - minor
+     - Three half-word clears (ports 0, 2, 4); 17 spares and two ties a set
+     - ECO log: 15 classes, pins moved per class
+   * - M14
+     - A leaf of the group idle that reaches a scrambler or other per-port state would make the restart
+       reset it
+     - minor
+     - The ECO sorts leaves by the registers that their cones reach, and fails unless every moved pin
+       reaches registers of one class
+     - ECO run (its own check), equivalence step
+   * - M15
+     - The six spare flops now capture a function of the request fields in capture mode, so the base's
+       patterns no longer hold for them
+     - minor
+     - None
+     - Not run: the project has no test patterns; the scan flush (``make restart-scan-check``) passes
+   * - M16
+     - A later metal-only change has no ``reg_clk`` flop, no spare clock gate or enable flop, fewer
+       3-input gates in the grid, and needs this revision's layout as its base
+     - minor
+     - Two ``reg_clk`` spare flops beside the register port. The ECO writes the spare inventory left
+       (``spare_inventory.txt``), and the integration notes say how a later change uses it
+     - Inventory in ``runs/2026-12-21-spare-plan.rst``

@@ -11,10 +11,12 @@ and the clocks are in the specification.
 Revisions
 ---------
 
-There are two revisions of the layout. The restart revision is an ECO on the base's routed database
-that adds the per-port restart command (interface document, Port restart). It adds or moves at most
-300 cells inside the core and leaves the outline, the pins, the power grid and the clock trees as they
-are, so its views drop into a chip in place of the base's.
+There are two revisions of the layout. The restart revision adds the per-port restart command
+(interface document, Port restart) to the base as a metal-only change: its new logic stands on spare
+cells that the base carries, and it changes only wires and vias on M1 to M7. The cells and their
+places, the fill, the outline, the pins, the power grid and the clock trees are the base's, so the
+restart can go in through the metal and via masks after the base's masks are made, and its views drop
+into a chip in place of the base's.
 
 Both revisions are signed off in release 1.2, by one whole run at commit 7bdc023. A chip takes the
 base, or the restart revision where it needs the per-port restart.
@@ -35,6 +37,13 @@ base, or the restart revision where it needs the per-port restart.
      - ``SIGNOFF PASS oberalp_tx_restart: 30 passed``, and the project's layout, scan and reset checks pass
      - the same run
      - Nothing at sign-off. As the base
+
+Release 1.3, at commit 687fec5, rebuilds the base with its spare cells and makes the restart
+revision the metal-only change described above. Its layouts passed the sign-off checks that the
+README's Status table lists, but no whole sign-off run has judged them, so a chip takes release 1.2's
+views, built from commit 7bdc023, until release 1.3's run is recorded in ``RELEASES.rst``. The views
+of the two releases have the same pins and outline; release 1.3's restart revision is the one whose
+masks differ from its base's in metal and vias alone.
 
 A chip that needs no per-port restart can take either. To switch, point the chip's library and
 netlist paths from ``build/handoff/base`` to ``build/handoff/restart`` (or back). Every view of a
@@ -367,6 +376,39 @@ The abstract obstructs M1 to M8 over the whole outline, so the chip routes acros
 only. A chip wire reaches each pin from outside the outline. Inside, signals are routed on M2 to M7
 with the cells' own pins on M1, and the clock trees on M4 to M7. M8 carries the supply straps, and
 M9 is left to the chip.
+
+Spare cells and later changes
+-----------------------------
+
+The base carries spare cells for changes through the metal and via masks alone
+(specification, Restart revision, Construction). Regions of them stand beside the register file and
+register port, the calendar and the lane FIFOs' pointer registers, and a sparse set of 17 stands at
+the centre of each cell of a four by three grid over the core. There are fifteen kinds
+(``flow/spare_kinds.txt``): the scan flop SDFHx1 in RVT, and in LVT INVx1, INVx2, BUFx4f, NAND2, NOR2,
+NAND3, NOR3, AND2, OR2, AND3, AOI22, OAI22, AO22 and XOR2. Spare gates have their inputs tied low at a
+tie cell per twelve spares and their outputs open. Spare flops are on the core clock's tree, except two
+on ``reg_clk`` beside the register port; their data inputs are tied and they are in the scan chains, so
+a flop put to use needs no change to the chains or the clock tree. The counts by region and kind, with
+their area and power, are in ``runs/2026-12-21-spare-plan.rst``.
+
+The restart revision uses some of them. Its ECO writes the spares left over, by group and kind, into
+``spare_inventory.txt`` beside its database, and the base cells that it disconnected stand in place
+with their inputs tied, as spares. A later metal-only change starts from the revision that goes to
+masks, base or restart, and from that inventory:
+
+#. Write the new logic as a module over the layout's nets, one module for each region that builds it,
+   as ``eco/restart_spare_logic.sv`` does, and map it onto the spare kinds with
+   ``tools/synth_spares.tcl``.
+#. Count what it needs with no spare taken (``ECO_COUNT_ONLY=1``, as ``make restart-spare-need``), and
+   compare with the inventory.
+#. Let the ECO bind the module's ports to the nets, take spares of each cell's region, tap the
+   nearest copy of a base signal and put spare buffers on long or heavy nets, then route the touched
+   nets on the existing wires with every cell and the fill in place.
+#. Sign it off with ``base_layers`` in the ``[frozen]`` table and the cells added, moved, resized and
+   removed held to 0, as ``signoff/oberalp_tx_restart.toml`` does.
+
+A change that needs a kind that the spares lack, or more of a kind than a region holds, can't go in
+through the metal masks alone.
 
 Estimates
 ---------

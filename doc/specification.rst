@@ -590,13 +590,26 @@ logic and how the revision is built.
 Request
 ~~~~~~~
 
-The register file forms the request from its access registers:
+The request is high in the access cycle of a ``PORT_COMMAND`` write, for each data bit set:
 
 ``restart[p] = write && access_address == ADDRESS_PORT_COMMAND && access_data[p]``
 
 The access address holds bits 7 to 2 of ``reg_addr``, so a write to any byte address from 0x10 to 0x13 is
 a ``PORT_COMMAND`` write. ``write`` is high in the access cycle alone, so ``restart`` is a one-cycle
 pulse even though the access registers keep their values until the next request. We call that cycle A.
+
+The register file holds ``restart`` in a register of its own, decided one cycle early. In the cycle
+that loads the access registers it takes the same request fields under the same condition:
+
+``restart[p] <= !reset && requested && !captured && !acknowledge && request_write && request_address == ADDRESS_PORT_COMMAND && request_data[p]``
+
+Cycle A always follows that cycle, with those fields in the access registers, and only that cycle
+leads to an access: an access needs ``captured`` high and ``acknowledge`` low, and ``captured`` rises
+only where the access registers are loaded out of reset. The register is therefore high exactly when
+the expression above is. Cycle A then starts from a flop, which is what lets the change close its
+timing with no cell resized (Construction). The register reads the request fields as the access
+registers do, under the synchronized request, and the fields are held from before the request rises
+until the acknowledge.
 The configuration registers' clock gate and its enable are unchanged. A ``PORT_COMMAND`` write opens the
 gate as every write does, but no configuration register takes a value from it. The unread
 ``restart_request`` and ``restart_strobe`` registers of the base RTL are removed, and synthesis had
@@ -619,7 +632,8 @@ already removed them from the base netlist.
      - ``requested`` rises
    * - E2
      - ``clk``
-     - ``captured`` rises, and ``access_write``, ``access_address`` and ``access_data`` are loaded
+     - ``captured`` rises, ``access_write``, ``access_address`` and ``access_data`` are loaded, and the
+       ``restart`` register takes the decode of the request fields
    * - A, from E2 to E3
      - ``clk``
      - ``access`` and ``write`` are high, and so is ``restart[p]`` for every bit p set
@@ -758,15 +772,140 @@ traces then equal those of the first verified release.
 Construction
 ~~~~~~~~~~~~
 
-The revision is an ECO on the frozen, routed base (``flow/eco.tcl``). No register is added or removed
-in the netlist. The decode in the register file takes 11 of the spare cells placed beside it, and the
-other new cells are placed beside the registers that they clear, in free sites, with every other cell
-held in place. In the base netlist the clear of the codeword fields, the half-word phase and the lane
-pointers comes from the inverted output of ``group_idle`` through a tree of buffers, and from one gate
-that joins it with the core reset. The ECO traces that tree to its leaf pins, sorts each leaf by the
-registers that its cone reaches, moves 177 leaf pins to the new per-port and per-lane clears, and copies
-the three gates whose cones reach more than one port. It adds 73 cells and moves none
-(``runs/2026-12-21-restart-eco.rst``).
+The revision is a metal-only change of the routed base: every cell that it uses stands in the base
+already, and only wires and vias change, on M1 to M7. The base carries spare cells for it, and the ECO
+(``flow/eco.tcl``) puts the new logic on them.
+
+**Spares in the base.** The floorplan makes the spares after the first global placement
+(``flow/spares.tcl``, by the plan of ``flow/spare_plan.tcl``). There are fifteen kinds
+(``flow/spare_kinds.txt``): the scan flop SDFHx1 in RVT, as every flop, and in LVT the inverters INVx1
+and INVx2, the buffer BUFx4f, NAND2, NOR2, NAND3, NOR3, AND2, OR2, AND3, AOI22, OAI22, AO22 and XOR2.
+A region of them stands beside each unit that the change touches, centred on that unit's registers,
+within 12 um either side of the centre and on the nearest free rows. A sparse set of 17 spares with two tie
+cells stands at the centre of each cell of a four by three grid over the core, for changes not yet
+known. Two more flops on ``reg_clk`` stand beside the register port, for a later change there.
+
+.. list-table:: Spare cells by kind and place
+   :header-rows: 1
+
+   * - Kind
+     - Register file
+     - Calendar
+     - Distributor
+     - Grid (12 sets)
+     - Total
+   * - SDFHx1 (scan flop)
+     - 12, and 2 on ``reg_clk``
+     - 4
+     - 4
+     - 24
+     - 46
+   * - INVx1, INVx2
+     - 8, 2
+     - 48, 2
+     - 40, 4
+     - 48, 0
+     - 144, 8
+   * - BUFx4f
+     - 8
+     - 16
+     - 12
+     - 24
+     - 60
+   * - NAND2, NOR2
+     - 4, 16
+     - 4, 6
+     - 8, 12
+     - 24, 24
+     - 40, 58
+   * - NAND3, NOR3
+     - 4, 4
+     - 2, 2
+     - 2, 2
+     - 0, 0
+     - 8, 8
+   * - AND2, OR2, AND3
+     - 4, 4, 8
+     - 12, 30, 14
+     - 12, 20, 12
+     - 12, 12, 0
+     - 40, 66, 34
+   * - AOI22, OAI22, AO22
+     - 2, 2, 2
+     - 2, 4, 4
+     - 2, 4, 4
+     - 12, 12, 0
+     - 18, 22, 10
+   * - XOR2
+     - 2
+     - 2
+     - 2
+     - 12
+     - 18
+   * - All
+     - 84
+     - 152
+     - 140
+     - 204
+     - 580
+
+Each region holds at least twice what the restart needs there (``make restart-spare-need`` counts it on
+the routed base). The register file's region is centred on the register file's and register port's
+registers, the calendar's on the calendar's, and the distributor's on the lane FIFOs' pointer
+registers. Spare gates have their inputs tied low, a tie cell for every twelve spares, and their
+outputs open; they are held from repair and resizing. Spare flops take the core clock, which the tree
+builder brings from a nearby leaf, and the scan enable; their data input is tied, and the scan stitch
+puts them into the chains like every flop, so the chains stay balanced and the shift check sees them.
+
+**The new logic on spares.** The change is the ``restart`` register and the clears of the table above.
+``eco/restart_spare_logic.sv`` writes the new logic in terms of the base's nets, in one module for
+each region that builds it: the register file's decode of the request fields into the register's
+data, the calendar's codeword and half-word clears with each port's restart while stopped, and the
+distributor's lane clears. Their inputs are the request fields, the synchronized request,
+``captured``, ``acknowledge``, the core reset, ``group_idle``, ``pair_mode``, the calendar's state
+bits and the ``restart`` register, all read at QN. Synthesis maps each module onto the spare kinds
+alone (``tools/synth_spares.tcl``): 13, 22 and 15 gates. The ECO then
+
+* takes six spare flops of the register file's region on the free-running core clock, nearest the
+  region's centre, for ``restart``, and joins their data inputs to the decode; their outputs stay in
+  the scan chains as well;
+* traces the base's clear tree of ``group_idle`` to its leaf pins, sorts each leaf by the registers that
+  its cone reaches, and moves it to the clear of its port or lane (177 pins). A gate of the tree whose
+  cone reaches several ports or lanes is copied once for each (the gate that joins the clear with the
+  core reset, and two gates of lanes 2 and 3), and an inverter gives a clear at the other polarity
+  where a leaf needs it. These cells belong to the region of their port or lane;
+* places each new cell at the centre of the pins that it joins, then gives it the nearest free spare of
+  its function in its own region, nearest first, so that no path leaves a region and comes back;
+* moves each spare input that reads a base net to the copy of that signal, at the same polarity,
+  whose driver stands nearest (the base's buffer trees carry ``pair_mode`` and the reset across the
+  core), leaving the tree of ``group_idle`` alone;
+* gives a spare BUFx4f, next to the driver, to each net that the change gave loads more than 45 um
+  from its driver, and to each spare gate with more than eight loads: those loads move to the
+  buffer's output;
+* disconnects the base cells that the move leaves without loads (buffers of the old clear tree),
+  leaves them in place, and ties their inputs at the nearest spare tie, so that they become spares.
+
+``make restart-spare-need`` counts what the change needs on a routed base, by region and kind, with no
+spare taken, and the ECO writes the spares left after it by group and kind
+(``spare_inventory.txt`` in its results).
+
+**Timing with no cell resized.** The placement ECO of release 1.2 made ``restart`` from the access
+registers in cycle A, and the decode and the routes to the calendar and the distributor missed setup by
+71 ps until four access flops and three gates were resized. Decided one cycle early, ``restart`` leaves a
+flop at the start of A: a clear path runs from the ``restart`` flop through the region's few gates into
+the clear cone that ``group_idle`` already drives, and the decode runs in the cycle before, from the
+request fields (a crossing held to one core period like the access registers') and from
+``requested``, ``captured`` and ``acknowledge``. The long wires between the register file, the
+calendar and the distributor are driven by spare buffers or by the base's own trees, never by an x1
+spare gate.
+
+**Routing.** The ECO starts from the base's final database with its fill. It starts incremental global
+routing, rewires the spares, destroys the wires of every net whose pins changed, ends the incremental
+global route and routes those nets in detail on the base's wires. No cell is added, moved, removed or
+resized, the fill stays, and no cell needs a site, so no placement step runs. The sign-off
+configuration of the revision freezes the base layers (the same cells in the same places, fill too),
+ports, pin shapes and order, the outline and the clock tree, and holds the cells added, moved, resized
+and removed to 0.
 
 .. list-table:: Changes to the netlist
    :header-rows: 1
@@ -774,26 +913,29 @@ the three gates whose cones reach more than one port. It adds 73 cells and moves
    * - Place
      - Change
    * - Register file
-     - The decode of ``write`` and address ``PORT_COMMAND``, and six AND gates with ``access_data[5:0]``,
-       give ``restart[5:0]``. It is routed to the calendar and the distributor
+     - Six spare flops hold ``restart[5:0]``, loaded from the decode of the request fields. It is routed
+       to the calendar and the distributor
    * - Calendar, codeword fields
      - The clear net of ``reset || group_idle``, shared by all six ports' ``slot``, ``position``,
        ``marker`` and ``following`` is split into six, each ORed with its port's ``restart``
    * - Calendar, half-word phase
-     - The clear of ``half[p]`` is split from the same net into six, each ORed with ``restart[p]`` AND
-       NOT ``counting[p]``
+     - The clear of ``half[p]`` is split from the same net into three, for ports 0, 2 and 4 (synthesis
+       keeps no half-word phase for the odd ports, which never run 100GbE), each ORed with ``restart[p]``
+       AND NOT ``counting[p]``
    * - Distributor
      - The clear net of ``write_unit``, ``read_half`` and ``level`` is split into six, one per lane, each
        ORed with ``restart`` AND NOT ``port_running`` of the lane's owner. An odd lane picks its owner's
-       terms by ``pair_mode``. ``port_running`` is routed to the distributor
+       terms by ``pair_mode``. The calendar's state bits are routed to the distributor
    * - Register file, removed
      - Nothing, since ``restart_request`` and ``restart_strobe`` had no cells
 
-The new paths start at the access registers on the south edge and end at the synchronous clears in the
-calendar and in the distributor at the east edge. Each is a single-cycle path of ``clk``. On the global
-routes the lane clears first missed setup by 59.6 ps, and one buffer and four resized cells brought the
-design back to the base's slack. The equivalence step proves the ECO netlist equal to the resynthesized
-patched RTL.
+The equivalence step proves the ECO netlist equal to the resynthesized patched RTL, with the six
+spare flops given the names of the ``restart`` register's bits in the proof's copy of the netlist
+(the ECO writes the pairs). The register itself is proved against the access-cycle form of the
+request, from reset and with every input free after it (``make restart-decode-proof``), and
+``scripts/check_decode.py`` checks that its decode is a tree of AND-type gates in which the
+synchronized request, ``captured``, ``acknowledge`` and the core reset each hold the data input at 0,
+so that no change of the request fields while they are not taken reaches it.
 
 Design decisions
 ~~~~~~~~~~~~~~~~
@@ -812,7 +954,7 @@ Design decisions
      - The fields travel down the pipeline with the grant. A second decision at a later stage, such as the
        context store at G+2, would meet slots granted before A and send one slot with the old slot index
        and a zeroed context. With one decision every slot is wholly old or wholly fresh
-   * - A one-cycle product of the access registers
+   * - A one-cycle request, true in the access cycle alone
      - The base's ``restart_request`` register sits behind the configuration clock gate, which opens only
        on a write. A request held there stays as a level until the next configuration write, and would
        clear the port's fields in every cycle until then. The access cycle's ``write`` is high for
@@ -821,7 +963,9 @@ Design decisions
      - A 100GbE port that stops after an odd number of slots keeps 32 bits of the old codeword in each
        lane FIFO, which would go out ahead of the fresh codeword. A running port's FIFOs hold words of
        slots already granted, which must still be sent
-   * - No new register, not even a spare flop
-     - A spare flop put to use is a state point that the equivalence proof can't pair with a register of
-       the RTL, so the proof would not close. With the request made from existing registers, the ECO
-       netlist has exactly the base's flops, and the check pairs them one to one
+   * - A ``restart`` register on spare flops, decided one cycle early
+     - Made from the access registers in cycle A, the request needed four flops and three gates
+       resized to close its timing, which a metal-only change can't do. Decided in the cycle before,
+       from the fields that the access registers take, it is high in the same cycles, and the clears
+       start from a flop. The proofs pair it with the patched RTL's register by its function, since the
+       spare flops keep their names

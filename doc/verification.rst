@@ -739,3 +739,34 @@ The lane traces of the patched RTL over the sustained workload are compared with
 release by ``make restart-trace-compare`` (2,221 cycles of lane words equal). Three planted faults of
 the restart (``tests/faults/restart_*.patch``: a residue, a parity and a marker position left
 uncleared) each fail the restart run, and are the sign-off configuration's faults.
+
+Metal-only build of the restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the RTL patch holds ``restart`` in a register decided in the cycle that loads the
+access registers (specification, Request). All sixteen runs of ``make restart-bench`` pass on it with
+the checkers bound, and the lane traces of the sustained workload still equal the first verified
+release. The register itself is proved, not sampled: ``make restart-decode-proof`` synthesizes the
+register file twice, with the register and with the release 1.2 decode of the access registers in the
+access cycle (``tests/cases/restart_access_decode.patch``), and proves the two equal from reset with
+every input free after it, so any order of core reset, register-port requests, fields and handshake is
+covered. ``make test-restart-decode-proof`` plants a register that forgets ``captured``
+(``tests/cases/restart_decode_fault.patch``), and the proof finds the difference at ``restart[2]``.
+
+The register's decode, mapped onto spare cells, reads the register port's request fields, which
+change while the synchronized request is low. ``scripts/check_decode.py`` checks that each data input
+is the conjunction of its inputs, built as a tree of AND-type gates that reads the synchronized
+request, ``captured``, ``acknowledge`` and the core reset, so that any of them at its controlling value
+holds the data input at 0 whatever the fields do. ``make test-check-decode`` shows it failing on an
+XOR in the tree, on a tree that does not read the synchronized request and on a net reached twice. The
+check is structural: it does not time the fields against the clock, which the crossing's constraint
+does.
+
+The ECO netlist is proved equal to the patched RTL through its synthesized netlist, with the spare
+flops named as the register's bits from the ECO's list of pairs. With two of those flops' data inputs
+swapped (``make test-restart-equivalence``), the equivalence step refuses the netlist, but its proof
+ends undecided at its budget rather than with the difference, since a difference needs a whole
+register access from reset; so the test shows the refusal, not the search finding the fault. No test
+compares the restart revision against the base with no restart written beyond the lane traces of the
+sustained workload. A restart in the cycle whose tick reads a draining 100GbE port's last whole word
+(the port still counts as running) is not reached, as the gaps above say of the draining cases.

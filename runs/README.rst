@@ -293,3 +293,23 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - 7,703 cells added, 1,939 hold buffers; 245.7 mW
      - ``2026-12-21-placement-repair.rst``
+   * - Base with spares sized from the restart, setup repair at placement
+     - c9e58b0, layout of 687fec5
+     - final, sign-off's slack, electrical and power checks
+     - +34.3 (placed +39.9)
+     - 0
+     - +10.9
+     -
+     - 0
+     - 8,193 cells added, 1,982 hold buffers; 580 spares, 68.5 um2; 246.25 mW
+     - ``2026-12-21-spare-plan.rst``
+   * - Restart revision, metal-only ECO (five attempts, the last kept)
+     - patched, 687fec5
+     - final, sign-off's frozen, structure, crossings, equiv, slack, electrical and power checks
+     - +34.1 (global routes +15.3, as the base)
+     - 0
+     - +10.9
+     -
+     - 0
+     - cells added, moved, resized and removed 0; 103 spares and 14 spare buffers; 203 nets rerouted
+     - ``2026-12-21-metal-only-restart.rst``

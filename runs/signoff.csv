@@ -2,34 +2,34 @@ name,figure,value
 oberalp_tx,bench_coded_gbps,318.78
 oberalp_tx,bench_first_symbol_cycles,14
 oberalp_tx,bench_first_symbol_worst_cycles,29
-oberalp_tx,cell_area_um2,19429.7
+oberalp_tx,cell_area_um2,19558.4
 oberalp_tx,core_area_um2,44360.6
 oberalp_tx,die_area_um2,46200.4
-oberalp_tx,excepted_endpoints,4109
+oberalp_tx,excepted_endpoints,4113
 oberalp_tx,exceptions,20
-oberalp_tx,hold_slack_ns,0.011022
+oberalp_tx,hold_slack_ns,0.010901
 oberalp_tx,max_delays_ns,13.9556
 oberalp_tx,period_ns,0.8888
-oberalp_tx,power_mw,246.461
-oberalp_tx,setup_slack_ns,0.034461
+oberalp_tx,power_mw,246.253
+oberalp_tx,setup_slack_ns,0.034256
 oberalp_tx,synth_cells,113479
-oberalp_tx,timed_endpoints,94528
-oberalp_tx,wire_length_um,1.12651e+06
+oberalp_tx,timed_endpoints,94618
+oberalp_tx,wire_length_um,1.12937e+06
 oberalp_tx_restart,bench_coded_gbps,318.78
 oberalp_tx_restart,bench_first_symbol_cycles,14
 oberalp_tx_restart,bench_first_symbol_worst_cycles,29
 oberalp_tx_restart,bench_restart_first_word_cycles,17
-oberalp_tx_restart,cell_area_um2,19434.4
+oberalp_tx_restart,cell_area_um2,19558.4
 oberalp_tx_restart,core_area_um2,44360.6
 oberalp_tx_restart,die_area_um2,46200.4
 oberalp_tx_restart,eco_cells,79
-oberalp_tx_restart,excepted_endpoints,4113
+oberalp_tx_restart,excepted_endpoints,4149
 oberalp_tx_restart,exceptions,20
-oberalp_tx_restart,hold_slack_ns,0.011196
+oberalp_tx_restart,hold_slack_ns,0.010929
 oberalp_tx_restart,max_delays_ns,13.9556
 oberalp_tx_restart,period_ns,0.8888
-oberalp_tx_restart,power_mw,246.464
-oberalp_tx_restart,setup_slack_ns,0.034156
-oberalp_tx_restart,synth_cells,113527
-oberalp_tx_restart,timed_endpoints,94530
-oberalp_tx_restart,wire_length_um,1.1279e+06
+oberalp_tx_restart,power_mw,246.259
+oberalp_tx_restart,setup_slack_ns,0.034128
+oberalp_tx_restart,synth_cells,113580
+oberalp_tx_restart,timed_endpoints,94630
+oberalp_tx_restart,wire_length_um,1.1316e+06

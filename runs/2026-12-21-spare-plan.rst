@@ -40,6 +40,15 @@ Need on the final base of this run, by the region whose spares each cell takes:
        copies of clear-tree gates and 30 inverters
      - 580 spares
 
+For the count, the release 1.2 placement ECO was taken first, by kind and unit. It made 91 cells: 12
+on the register file's spares, the decode of the access registers (nine NAND2, NOR2 and INV) among
+them, and 79 added. The added ones were, at the top, six NOR2 for the ports' requests, six AND3 for
+the stopped ports, three AO22 and three INV for the odd lanes' owners and two INV for the group idle,
+and in the calendar and the distributor one NOR2 for each of the 15 classes, 15 copies of the reset
+gate (OR2), two of a lane gate (AND2) and 27 INV for the other polarity. Its timing needed four
+access flops and three gates resized, which a metal-only change can't do, and which the early
+register made unneeded.
+
 The need moves with the base's netlist: on three bases of the same synthesis the calendar needed 6 to
 13 AND2 (a gate that the repair had split off the clear tree, ``remap54043``, was copied on one of
 them) and 7 to 15 OR2, so the calendar's counts were raised to twice the largest need seen. The

@@ -870,10 +870,10 @@ alone (``tools/synth_spares.tcl``): 13, 22 and 15 gates. The ECO then
   region's centre, for ``restart``, and joins their data inputs to the decode; their outputs stay in
   the scan chains as well;
 * traces the base's clear tree of ``group_idle`` to its leaf pins, sorts each leaf by the registers that
-  its cone reaches, and moves it to the clear of its port or lane (177 pins). A gate of the tree whose
-  cone reaches several ports or lanes is copied once for each (the gate that joins the clear with the
-  core reset, and two gates of lanes 2 and 3), and an inverter gives a clear at the other polarity
-  where a leaf needs it. These cells belong to the region of their port or lane;
+  its cone reaches, and moves it to the clear of its port or lane (192 pins on the release 1.3 base).
+  A gate of the tree whose cone reaches several ports or lanes is copied once for each (the gate that
+  joins the clear with the core reset, and two gates of lanes 2 and 3), and an inverter gives a clear
+  at the other polarity where a leaf needs it. These cells belong to the region of their port or lane;
 * places each new cell at the centre of the pins that it joins, then gives it the nearest free spare of
   its function in its own region, nearest first, so that no path leaves a region and comes back;
 * moves each spare input that reads a base net to the copy of that signal, at the same polarity,

@@ -70,7 +70,7 @@ From its log (``build/restart/eco.log``)::
    eco: patched on global routes: setup 15.3 ps, hold 12.3 ps
    eco: cells added 0, moved 0, resized 0, removed 0, spares used 103
 
-177 leaf pins moved to the clears of 15 classes (six ports' codeword fields, three half-word phases,
+192 leaf pins moved to the clears of 15 classes (six ports' codeword fields, three half-word phases,
 six lanes), and every moved pin's cone ends at registers of its own class alone, which the ECO checks
 before it goes on. The six buffers of the old clear tree that lost their loads stand where they were,
 their inputs tied at the nearest spare tie.

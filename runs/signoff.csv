@@ -22,7 +22,6 @@ oberalp_tx_restart,bench_restart_first_word_cycles,17
 oberalp_tx_restart,cell_area_um2,19558.4
 oberalp_tx_restart,core_area_um2,44360.6
 oberalp_tx_restart,die_area_um2,46200.4
-oberalp_tx_restart,eco_cells,79
 oberalp_tx_restart,excepted_endpoints,4149
 oberalp_tx_restart,exceptions,20
 oberalp_tx_restart,hold_slack_ns,0.010929

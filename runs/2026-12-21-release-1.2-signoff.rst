@@ -137,7 +137,7 @@ share of the layout's buffers from its per-instance table (``scripts/power_split
 Restart revision
 ----------------
 
-The patched RTL's synthesis kept the base's border times for the six kept units (FLOW-113) and gave
+The patched RTL's synthesis kept the base's border times for the six kept units and gave
 113,546 cells. The ECO (``flow/eco.tcl``) on the base's final database::
 
     eco: base on global routes: setup 22.4 ps, hold 12.2 ps
@@ -148,7 +148,7 @@ The patched RTL's synthesis kept the base's border times for the six kept units 
     eco: nets rerouted 136
 
 The equivalence step proved the patched RTL equal to its synthesis and that netlist equal to the ECO
-netlist (both ``EQUIVALENT``, 2 minutes). The revision's sign-off then ended::
+netlist (both proved, 2 minutes). The revision's sign-off then ended::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 91 s

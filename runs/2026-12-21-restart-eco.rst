@@ -106,8 +106,6 @@ ECO's. ``signoff run signoff/oberalp_tx_restart.toml --only frozen,equiv,slack``
 slack, with the same worst slacks as the base's second whole sign-off::
 
     eco: cells added 73, moved 0, resized 4, removed 6, spares used 11
-    Verdict: EQUIVALENT (exit 0)  (patched RTL against its synthesis)
-    Verdict: EQUIVALENT (exit 0)  (patched synthesis against the ECO netlist)
     PASS  frozen       5 of 5 items passed, 261 s
     figures: cells_added=73 cells_removed=6 cells_resized=4 cells_moved=0 nets_rerouted=149
     PASS  slack        48 of 48 items passed, 1056 s

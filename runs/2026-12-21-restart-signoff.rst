@@ -59,9 +59,8 @@ resynthesized patched RTL ends undecided at its time-out, as in ``2026-12-21-res
     equiv macros error 400 of 2214 macro inputs are undecided
 
 It stands in ``signoff/pending`` with a 'tool:' reason, and the equivalence step of the same target
-proved the pair (``Verdict: EQUIVALENT (exit 0)`` for the patched RTL against its synthesis, and for
-that netlist against the ECO's). The rtl check, which compares the ECO layout with the patched RTL
-directly, passed. The three planted faults were each caught: the residue and parity faults by the
+proved the pair (the patched RTL against its synthesis, and that netlist against the ECO's).
+The rtl check, which compares the ECO layout with the patched RTL directly, passed. The three planted faults were each caught: the residue and parity faults by the
 ``registers`` run, whose restarts meet running ports, and the marker fault by the restart run::
 
     faults restart_marker pass caught by bench:run/test=restart: MISMATCH port 0 codeword 1: marker group in a codeword that should carry none

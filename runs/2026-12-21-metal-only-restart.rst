@@ -120,3 +120,12 @@ Checks
 On the final layout the ECO's own reading on global routes (+15.3 ps) is the base's: the restart's
 paths are not the worst. In the base the worst path is the calendar's ``sooner`` comparator, which
 the change does not touch.
+
+Release run
+-----------
+
+The release run at 5981ebb (``2026-12-22-release-1.3-signoff.rst``) rebuilt the base and this ECO
+from synthesis, with the same ECO log (103 cells on spares, 14 repeaters, 0 outside their region, 196
+nets touched), and the restart revision's whole sign-off ended ``SIGNOFF PASS oberalp_tx_restart: 31
+passed`` under the release bars: frozen 6 of 6 with ``base_layers``, cells added, moved, resized and
+removed 0, 203 nets rerouted, equiv 6 of 6, faults 3 of 3, setup +34.1 ps at SS, hold +10.9 ps at FF.

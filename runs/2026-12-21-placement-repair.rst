@@ -240,6 +240,30 @@ placement and 2,744 on the global routes) where the other two rebuilt none. All 
 kept flow stayed inside every limit. Sign-off read the 0.63 trial, whose hold was the least on the
 flow's figures, at +39.6 ps of setup, +12.2 ps of hold and 245.2 mW (``build/so_r3p63``).
 
+
+Release run
+-----------
+
+The release run at 5981ebb (``2026-12-22-release-1.3-signoff.rst``) rebuilt the base from synthesis,
+byte for byte the layout of 687fec5. Before and after, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Placed setup, before the tree (``make placed-slack``)
+     - Final setup, sign-off
+   * - 1.2 (7bdc023)
+     - -535.7 ps (-564 once the tree stands)
+     - +34.5 ps
+   * - 1.3 (5981ebb)
+     - +39.9 ps
+     - +34.3 ps
+
+The placed figure now forecasts the final one within 6 ps. Hold at FF +10.9 ps, 246.25 mW, 8,193
+cells added and 1,982 hold buffers: every goal of release 1.2 holds, and the sign-off passed under the
+release bars.
+
 Open
 ----
 

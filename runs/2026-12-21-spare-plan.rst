@@ -111,3 +111,10 @@ took 117: 20 in the register file's region, 57 in the calendar's and 40 in the d
 from the grid and none outside the cell's own region. Left: 62, 115 and 100 in the three regions, 2
 ``reg_clk`` flops and all 204 of the grid, with the six base buffers that the ECO disconnected and
 tied. Every kind in every region kept at least as many as the restart took.
+
+Release run
+-----------
+
+The release run at 5981ebb (``2026-12-22-release-1.3-signoff.rst``) rebuilt this base from synthesis
+with the same final DEF and netlist, byte for byte, and its layout check counted the same 659 spares
+and ties, 8,193 cells added and 1,982 hold buffers. Its sign-off passed under the release bars.

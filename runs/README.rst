@@ -4,8 +4,9 @@ Runs
 One row for each run of the layout flow or sign-off that decided something. Slack is at the slow corner
 (setup) and the worse of both corners (hold), in ps; TNS in ps; overflow in tracks of global routing;
 DRC in router violations; area is standard-cell area from synthesis unless the row says otherwise.
-``signoff.csv`` holds the figures that sign-off recorded in the last whole run (written by ``make signoff
-SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
+``signoff.csv`` holds the figures that sign-off recorded (written by ``signoff run ... --record``, here
+with ``--only`` on the checks behind them, on release 1.3's layouts at 687fec5), which its record check
+compares later runs with.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,25 @@ SIGNOFF_FLAGS=--record``), which its record check compares later runs with.
      - 0
      - cells added, moved, resized and removed 0; 103 spares and 14 spare buffers; 203 nets rerouted
      - ``2026-12-21-metal-only-restart.rst``
+   * - Release 1.3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean worktree, base
+     - c9e58b0 (the RTL freeze), 5981ebb
+     - sign-off under the release bars, SIGNOFF PASS
+     - +34.3 (placed +39.9)
+     - 0
+     - +10.9
+     - 33
+     - 0
+     - 113,479 synthesized, 122,331 placed (8,193 added, 1,982 hold buffers, 580 spares and 79 ties);
+       246.25 mW
+     - ``2026-12-22-release-1.3-signoff.rst``
+   * - Release 1.3, the same run, restart revision
+     - c9e58b0 with ``eco/restart-rtl.patch``, 5981ebb
+     - metal-only ECO to GDS, sign-off under the release bars, SIGNOFF PASS
+     - +34.1
+     - 0
+     - +10.9
+     -
+     - 0
+     - cells added, moved, resized and removed 0; 103 spares and 14 spare buffers; 203 nets rerouted;
+       equiv proved in 1,101 s; 246.26 mW
+     - ``2026-12-22-release-1.3-signoff.rst``

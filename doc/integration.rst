@@ -18,10 +18,11 @@ places, the fill, the outline, the pins, the power grid and the clock trees are 
 restart can go in through the metal and via masks after the base's masks are made, and its views drop
 into a chip in place of the base's.
 
-Both revisions are signed off in release 1.2, by one whole run at commit 7bdc023. A chip takes the
-base, or the restart revision where it needs the per-port restart.
+Both revisions are signed off in release 1.3, under the sign-off command's release bars, by one
+whole run at commit 5981ebb. A chip takes the base, or the restart revision where it needs the
+per-port restart.
 
-.. list-table:: Status of the revisions, release 1.2
+.. list-table:: Status of the revisions, release 1.3
    :header-rows: 1
    :widths: 12 38 22 28
 
@@ -30,19 +31,20 @@ base, or the restart revision where it needs the per-port restart.
      - Run
      - Open
    * - Base
-     - ``SIGNOFF PASS oberalp_tx: 28 passed``, and the project's layout, scan and reset checks pass
-     - ``make signoff``, clean worktree of 7bdc023 (``runs/2026-12-21-release-1.2-signoff.rst``)
-     - Nothing at sign-off. Latency at its limit, thin hold margin. Not yet run under the release bars
+     - ``SIGNOFF PASS oberalp_tx: 29 passed``, and the project's layout, scan and reset checks pass
+     - ``make signoff SIGNOFF_FLAGS=--release``, clean worktree of 5981ebb
+       (``runs/2026-12-22-release-1.3-signoff.rst``)
+     - Nothing at sign-off. Latency at its limit, thin hold margin, port skew of ``clk`` 3.6 ps
+       under its limit
    * - Restart
-     - ``SIGNOFF PASS oberalp_tx_restart: 30 passed``, and the project's layout, scan and reset checks pass
+     - ``SIGNOFF PASS oberalp_tx_restart: 31 passed``, with ``base_layers`` frozen and no cell added,
+       moved, resized or removed, and the project's layout, scan and reset checks pass
      - the same run
      - Nothing at sign-off. As the base
 
-Release 1.3, at commit 687fec5, rebuilds the base with its spare cells and makes the restart
-revision the metal-only change described above. Its layouts passed the sign-off checks that the
-README's Status table lists, but no whole sign-off run has judged them, so a chip takes release 1.2's
-views, built from commit 7bdc023, until release 1.3's run is recorded in ``RELEASES.rst``. The views
-of the two releases have the same pins and outline; release 1.3's restart revision is the one whose
+The views of release 1.3 have the same pins and outline as release 1.2's (commit 7bdc023), but its
+cells, wires and clock tree are new, so a chip that used release 1.2's views takes every view of
+release 1.3 and times its paths to the block again. Release 1.3's restart revision is the one whose
 masks differ from its base's in metal and vias alone.
 
 A chip that needs no per-port restart can take either. To switch, point the chip's library and
@@ -134,12 +136,12 @@ revision's abstract by ``make handoff-base``, and the restart revision has the s
    * - West
      - M4
      - 338
-     - 5.484 to 109.836
+     - 8.076 to 109.068
      - ``egress_*``
    * - East
      - M4
      - 390
-     - 5.100 to 82.092
+     - 3.084 to 72.012
      - ``lane_valid``, ``lane_data``
    * - South
      - M5
@@ -178,7 +180,7 @@ because the default via arrays break the spacing rules there.
 Static IR drop must stay within 3% of 0.7 V on each rail, from the chip's supply to the cells. The
 block's own drop, measured with the supply at its M8 pins, takes about half of that.
 
-.. list-table:: Static IR drop, base revision, 246.5 mW (whole sign-off of release 1.2, 7bdc023)
+.. list-table:: Static IR drop, base revision, 246.25 mW (release run of release 1.3, 5981ebb)
    :header-rows: 1
 
    * - Rail
@@ -195,9 +197,9 @@ block's own drop, measured with the supply at its M8 pins, takes about half of t
      - 1.36% (9.5 mV)
 
 The chip's grid must therefore hold its drop to the block's straps within 1.36% (9.5 mV) on VSS and
-1.57% on VDD at the block's 246.5 mW. The figures rest on 1.5 mW in each 32x46 and 3 mW in each
+1.57% on VDD at the block's 246.25 mW. The figures rest on 1.5 mW in each 32x46 and 3 mW in each
 128x64 register file, estimates beside the macros' own Liberty power. The restart revision's whole
-sign-off in the same run measured the same drop, 1.43% on VDD and 1.64% on VSS at 246.5 mW.
+sign-off in the same run measured the same drop, 1.43% on VDD and 1.64% on VSS at 246.26 mW.
 
 Clocks
 ------
@@ -233,32 +235,33 @@ ideal clocks OpenSTA takes the clock tree path back out of those arcs.
      - FF
      - Run, commit
    * - ``clk``, mean at the port registers
-     - 209.9 ps
-     - 135.1 ps
-     - whole sign-off, 7bdc023
+     - 244.5 ps
+     - 148.6 ps
+     - release run, 5981ebb
    * - ``clk``, clock tree path in the timing views, early to late
-     - 185.5 to 251.1 ps
-     - 118.1 to 158.9 ps
-     - base views, layout of 7bdc023
+     - 195.7 to 279.1 ps
+     - 121.2 to 177.2 ps
+     - base views, layout of 5981ebb
    * - ``reg_clk``, clock tree path in the timing views, early to late
-     - 36.8 to 42.9 ps
-     - 24.5 to 27.9 ps
-     - base views, layout of 7bdc023
+     - 38.6 to 44.5 ps
+     - 24.2 to 28.1 ps
+     - base views, layout of 5981ebb
    * - ``clk``, clock tree path in the restart revision's views
-     - 185.5 to 251.1 ps
-     - 118.2 to 158.9 ps
-     - restart views, ECO of 7bdc023
+     - 195.7 to 279.1 ps
+     - 121.2 to 177.2 ps
+     - restart views, ECO of 5981ebb
    * - ``reg_clk``, clock tree path in the restart revision's views
-     - 36.8 to 42.9 ps
-     - 24.5 to 27.9 ps
-     - restart views, ECO of 7bdc023
+     - 38.7 to 44.6 ps
+     - 24.2 to 28.1 ps
+     - restart views, ECO of 5981ebb
 
 The view figures are at the smallest input slew in the tables. For example, with ideal wiring to the
 block and ``egress_valid`` launched on the same ``clk`` edge as the one at the block's pin, the fast
-view of 7bdc023 asks for the input to stay 99.7 ps after that edge (141.7 ps in the slow view; the
+view of 5981ebb asks for the input to stay 96.3 ps after that edge (135.0 ps in the slow view; the
 first entry of the pin's hold table), which the chip meets by clocking its sender later or by delaying
-the data. The clock tree is shorter than in release 1.1 (313.9 ps at SS), so a chip balanced to the
-older views must be balanced again.
+the data. The tree is built from LVT buffers since release 1.3, and its mean latency at SS is 244.5 ps
+against release 1.2's 209.9 ps and release 1.1's 313.9 ps, so a chip balanced to older views must be
+balanced again.
 
 Resets
 ------
@@ -310,8 +313,9 @@ Test
      - 16
      - Chain outputs
 
-There are 16 chains of 1,144 or 1,145 flops, stitched by clock leaf once the clock tree stands, so
-that about 870 of the 18,250 hops on ``clk`` join flops of two leaves. One chain holds the ``reg_clk``
+There are 16 chains of 1,146 or 1,147 flops (18,339 scan flops, the 46 spare flops among them),
+stitched by clock leaf once the clock tree stands, so that 433 of the hops between the 18,278 flops on
+``clk`` join flops of two leaves. One chain holds the ``reg_clk``
 registers first and then ``clk`` registers, with one lockup latch on ``reg_clk`` between the two
 parts. In shift mode (``shift.sdc``) ``scan_en`` and ``scan_mode`` are 1 and both clocks come from the
 tester in phase at 100 MHz. The tester holds both resets released while it clocks. In function both
@@ -359,8 +363,8 @@ driver and a 5 fF load. The early budget of every port is 0.
      - 178 ps
      - 4 ns each way
 
-For example, at SS the block's ``clk`` registers see an edge 209.9 ps after the ``clk`` pin, so an
-``egress_data`` bit may reach its pin up to 445 ps after that, 654.9 ps after the edge at the pin.
+For example, at SS the block's ``clk`` registers see an edge 244.5 ps after the ``clk`` pin, so an
+``egress_data`` bit may reach its pin up to 445 ps after that, 689.5 ps after the edge at the pin.
 A lane output is valid at its pin 356 ps before the next edge at the block's registers, and that
 is the time the chip's path from the pin to its register has.
 

@@ -12,13 +12,16 @@ include flow/eco.mk
 .PHONY: help unit trace-compare signoff signoff-early ci picture handoff
 
 help:
+	@echo "Layout targets take OUTLINE=full (default; build/flow, build/restart) or OUTLINE=compact"
+	@echo "(build/compact, build/compact_restart), with the outline's settings from flow/outline/."
 	@echo "make bench            every testbench run on the RTL"
 	@echo "make unit             the units' own benches; make restart-unit the restart revision's calendar bench"
 	@echo "make trace-compare    lane traces of the sustained workload against the first verified release"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
 	@echo "make signoff-early    early sign-off on the placed design"
-	@echo "make signoff          both revisions to GDS (the restart revision by its ECO), the whole sign-off"
-	@echo "                      run of each and the project's own checks; signoff-base | signoff-restart one"
+	@echo "make signoff          both revisions in both outlines to GDS (each restart revision by its ECO), the"
+	@echo "                      whole sign-off run of each and the project's own checks; signoff-base |"
+	@echo "                      signoff-restart one revision of OUTLINE"
 	@echo "make restart-src | restart-synth | restart-bench | restart-trace-compare | restart-final |"
 	@echo "  restart-equivalence   the restart revision: patched copy, synthesis, testbench, traces, ECO, proof"
 	@echo "make restart-spare-need   what the restart needs as a metal-only ECO, by spare kind and region"
@@ -29,9 +32,26 @@ help:
 	@echo "make check-layout | scan-check | reset-check   the project's own checks of the final layout"
 	@echo "make test-check-layout | test-scan-check | test-reset-check   the same checks on planted faults"
 	@echo "make handoff          GDS, DEF, LEF, Liberty for both corners, netlist, SPEF and an SDC for each mode,"
-	@echo "                      read back and checked, in build/handoff/base and build/handoff/restart"
-	@echo "make handoff-base | handoff-restart   the same for one revision"
+	@echo "                      read back and checked, in build/handoff/base, restart, compact and compact_restart"
+	@echo "make handoff-base | handoff-restart   the same for one revision of OUTLINE"
 	@echo "make test-check-views the view checks on planted faults"
+	@echo "make compare-layouts REFERENCE=DIR   full-size final layouts against the build of an earlier commit"
+
+# Sign-off configurations, netlist checks and pictures of the outline (OUTLINE=full or compact)
+ifeq ($(OUTLINE),full)
+CONFIG_NAME    := oberalp_tx
+BASE_NETCHECK  := build/netcheck
+HANDOFF_NAMES  := base=base restart=restart
+PICTURE        := doc/images/layout.png
+else
+CONFIG_NAME    := oberalp_tx_$(OUTLINE)
+BASE_NETCHECK  := $(FLOW_BUILD)/netcheck
+HANDOFF_NAMES  := base=$(OUTLINE) restart=$(OUTLINE)_restart
+PICTURE        := doc/images/layout_$(OUTLINE).png
+endif
+BASE_CONFIG    := signoff/$(CONFIG_NAME).toml
+RESTART_CONFIG := signoff/$(CONFIG_NAME)_restart.toml
+handoff_name    = $(lastword $(subst =, ,$(filter $(1)=%,$(HANDOFF_NAMES))))
 
 unit:
 	tests/unit/run_rs_encoder.sh
@@ -44,33 +64,36 @@ trace-compare:
 	tests/trace/trace_compare.sh
 
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/oberalp_tx.toml --early $(PLACED_DEF)
+	signoff run $(BASE_CONFIG) --early $(PLACED_DEF)
 
-# Sign-off of both revisions, each followed by the checks that it does not make. Every step runs, and
-# any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures. signoff-base and signoff-restart run one revision.
+# Sign-off of both revisions in both outlines, each followed by the checks that it does not make.
+# Every step runs, and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# after a change that moves the figures. signoff-base and signoff-restart run one revision of the
+# outline that OUTLINE names.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-base signoff-restart
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-restart || status=1; \
+	for outline in full compact; do \
+	  $(MAKE) --no-print-directory signoff-base OUTLINE=$$outline || status=1; \
+	  $(MAKE) --no-print-directory signoff-restart OUTLINE=$$outline || status=1; \
+	done; \
 	exit $$status
 
 signoff-base: final
 	@status=0; \
-	signoff run signoff/oberalp_tx.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(BASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	$(MAKE) --no-print-directory scan-check || status=1; \
-	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(FINAL_NETLIST) NETCHECK_BUILD=$(BASE_NETCHECK) || status=1; \
+	$(MAKE) --no-print-directory reset-check CHECK_NETLIST=$(FINAL_NETLIST) NETCHECK_BUILD=$(BASE_NETCHECK) || status=1; \
 	exit $$status
 
 signoff-restart: restart-final restart-synth
 	@status=0; \
 	$(MAKE) --no-print-directory restart-equivalence || status=1; \
-	signoff run signoff/oberalp_tx_restart.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(RESTART_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory restart-check-layout || status=1; \
 	$(MAKE) --no-print-directory restart-scan-check || status=1; \
 	$(MAKE) --no-print-directory restart-reset-check || status=1; \
@@ -79,9 +102,9 @@ signoff-restart: restart-final restart-synth
 ci:
 	.ci/run
 
-# Hand-off views of each revision: build/handoff/base and build/handoff/restart
+# Hand-off views of each revision in each outline: build/handoff/base, restart, compact and
+# compact_restart
 HANDOFF_DIR   := $(CURDIR)/build/handoff
-RESTART_FINAL ?= $(CURDIR)/build/restart/final
 HANDOFF_MODES := func shift
 PYTHON_EXE    ?= python3
 
@@ -97,11 +120,13 @@ in_parallel = pids=; for item in $(2); do $(1) & pids="$$pids $$!"; done; \
   status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 .PHONY: handoff-base handoff-restart test-check-views
-handoff: handoff-base handoff-restart
+handoff:
+	$(MAKE) --no-print-directory handoff-base handoff-restart OUTLINE=full
+	$(MAKE) --no-print-directory handoff-base handoff-restart OUTLINE=compact
 
 handoff-base: $(FINAL_GDS)
 handoff-restart: $(RESTART_GDS)
-handoff-base handoff-restart: HANDOFF_OUT = $(HANDOFF_DIR)/$*
+handoff-base handoff-restart: HANDOFF_OUT = $(HANDOFF_DIR)/$(call handoff_name,$*)
 handoff-base handoff-restart: HANDOFF_ENV = HANDOFF_REVISION=$* HANDOFF_OUT=$(HANDOFF_OUT) \
   HANDOFF_DEF=$(word 1,$($*_FILES)) HANDOFF_NETLIST=$(word 3,$($*_FILES)) HANDOFF_SPEF=$(word 4,$($*_FILES)) \
   $(call flow_variables,$(HANDOFF_OUT)/work/flow.txt)
@@ -109,9 +134,9 @@ handoff-base handoff-restart: handoff-%:
 	@for file in $($*_FILES); do \
 	  test -s $$file || { echo "handoff $*: $$file is missing, so the $* revision has no final layout yet"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF_DIR)/$*
-	mkdir -p $(HANDOFF_DIR)/$*/work
-	$(call FLOW,print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF) > $(HANDOFF_DIR)/$*/work/flow.txt
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/work
+	$(call FLOW,print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF) > $(HANDOFF_OUT)/work/flow.txt
 
 # Constraints of each mode, resolved on the final netlist
 	@$(call in_parallel,$(HANDOFF_ENV) HANDOFF_MODE=$$item HANDOFF_MODE_SDC=$(CURDIR)/constraints/$$item.sdc \
@@ -124,7 +149,7 @@ handoff-base handoff-restart: handoff-%:
 	for corner in slow fast; do \
 	  $(HANDOFF_ENV) HANDOFF_SDC=$(HANDOFF_OUT)/work/views.sdc \
 	    $(call FLOW,run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
-	    RUN_LOG_NAME_STEM=handoff_$*_$$corner CORNERS=$$corner) > $(HANDOFF_OUT)/work/views_$$corner.log 2>&1 \
+	    RUN_LOG_NAME_STEM=handoff_$(call handoff_name,$*)_$$corner CORNERS=$$corner) > $(HANDOFF_OUT)/work/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_OUT)/work/views_$$corner.log; exit 1; }; \
 	done
 
@@ -186,9 +211,16 @@ test-check-views:
 	done < $(VIEW_FAULT_CASE).expected
 	@echo "check_views failed on every planted fault"
 
+# Full-size layouts of this build against a build of an earlier commit (REFERENCE, its build folder):
+# the base's and the restart revision's final DEF byte for byte, and their GDS with zero dates
+.PHONY: compare-layouts
+compare-layouts:
+	@test -n "$(REFERENCE)" || { echo "compare-layouts: give REFERENCE, the build folder of the commit to compare with"; exit 1; }
+	scripts/compare_layouts.sh $(REFERENCE) build flow/final restart/final
+
 # Layout picture for the README, from the routed design, drawn by OpenROAD
 .PHONY: picture
 picture: $(FINAL_GDS)
-	DEF=$(FINAL_DEF) PNG=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/picture.tcl > build/picture.log 2>&1
-	convert build/layout_full.png -resize 900x doc/images/layout.png
+	DEF=$(FINAL_DEF) PNG=$(FLOW_BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+	convert $(FLOW_BUILD)/layout_full.png -resize 900x $(PICTURE)

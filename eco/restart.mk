@@ -118,7 +118,7 @@ restart-bench: $(RESTART_SRC)/design.json
 # revisions (scripts/compare_cones.py). The comparison reads each revision's netlist with the units as
 # modules, so that a cone ends at its unit's ports; the table also shows the flat units that changed.
 CONE_LIBRARIES = $(RESTART_BUILD)/cones/libraries.txt
-CONE_UNIT_NETLISTS = $(FLOW_BUILD)/synth/oberalp_tx_units.v $(RESTART_SYNTH)/oberalp_tx_units.v
+CONE_UNIT_NETLISTS = $(SYNTH_BUILD)/oberalp_tx_units.v $(RESTART_SYNTH)/oberalp_tx_units.v
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -144,7 +144,7 @@ test-restart-cones: $(RESTART_NETLIST) $(CONE_LIBRARIES)
 	awk '/^module staging_buffer\(/ { inside = 1 } /^endmodule/ { inside = 0 } \
 	  inside && !done && /XOR2x/ { sub(/XOR2x/, "XNOR2x"); done = 1 } { print }' \
 	  $(RESTART_SYNTH)/oberalp_tx_units.v > $(RESTART_BUILD)/cones/faulty_units.v
-	if python3 $(OBERALP_ROOT)/scripts/compare_cones.py $(CONE_LIBRARIES) $(FLOW_BUILD)/synth/oberalp_tx_units.v \
+	if python3 $(OBERALP_ROOT)/scripts/compare_cones.py $(CONE_LIBRARIES) $(SYNTH_BUILD)/oberalp_tx_units.v \
 	  $(RESTART_BUILD)/cones/faulty_units.v --units staging_buffer > $(RESTART_BUILD)/cones/faults.log 2>&1; then \
 	  echo "compare_cones passed a netlist with a changed cell"; exit 1; fi
 	while read -r line; do \

@@ -8,9 +8,14 @@ PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
 
+# Outline: full size or compact (flow/outline/), with the settings that follow from it
+OUTLINE ?= full
+include $(FLOW_SCRIPTS)/outline/$(OUTLINE).mk
+
 # Netlist and constraints
-# The netlist comes from the project's own synthesis step; the flow's synthesis is skipped.
-export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/oberalp_tx.v
+# The netlist comes from the project's own synthesis step, which both outlines share; the flow's
+# synthesis is skipped.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/synth/oberalp_tx.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Libraries
@@ -37,8 +42,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 
 # Floorplan
 # The stock step sizes the core before the flops take their scan twins; floorplan.tcl sets the
-# outline again from the swapped netlist, at 48% of cells and macros and 1.5 times as wide as high.
-export CORE_UTILIZATION   = 48
+# outline's die again once they have.
 export CORE_ASPECT_RATIO  = 0.667
 export CORE_MARGIN        = 2
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/place.tcl
@@ -53,7 +57,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/place.tcl

@@ -30,29 +30,34 @@ proc clock_port {net} {
 
 # Register-file clock pins
 # The tree builder would give the register files a tree of their own and balance it coarsely against
-# the registers. Their clock pins are taken off the clock net here and hung on the register tree's
-# leaves once it stands (cts_repair.tcl).
+# the registers. In the full-size outline their clock pins are taken off the clock net here and hung
+# on the register tree's leaves once it stands (cts_repair.tcl). Hung so, their buffers load trunk
+# nets that the builder balanced without them, and in release 1.3 this made the registers below one
+# such net up to 40 ps late at SS, against 6 ps for the tree alone. The compact outline leaves the
+# pins on the clock net (OUTLINE_MACRO_CLOCKS), and the builder gives each a leaf buffer of its own.
 set ::macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+if {$::env(OUTLINE_MACRO_CLOCKS) eq "after_tree"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    if {[clock_port $net] eq ""} {
-      continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[clock_port $net] eq ""} {
+        continue
+      }
+      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
     }
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
   }
+  if {![llength $::macro_clock_pins]} {
+    error "cts: no register-file clock pin found"
+  }
+  puts "cts: [llength $::macro_clock_pins] register-file clock pins taken off the clock nets"
 }
-if {![llength $::macro_clock_pins]} {
-  error "cts: no register-file clock pin found"
-}
-puts "cts: [llength $::macro_clock_pins] register-file clock pins taken off the clock nets"
 
 # Clock buffers
 # The tree is built of LVT buffers. Left to pick the flavour, the builder took SLVT and LVT on a

@@ -2,9 +2,16 @@
 # patched RTL. Included after eco/restart.mk, whose build folder and synthesis it uses. The base's
 # final database is the start, and its build is left as it is.
 
-RESTART_FLOW    := $(RESTART_BUILD)/flow
+# Each outline's restart layout has a folder of its own. The patched RTL, its synthesis and the
+# spares' new logic are the same for both and stay in RESTART_BUILD.
+ifeq ($(OUTLINE),full)
+RESTART_LAYOUT ?= $(RESTART_BUILD)
+else
+RESTART_LAYOUT ?= $(OBERALP_ROOT)/build/$(OUTLINE)_restart
+endif
+RESTART_FLOW    := $(RESTART_LAYOUT)/flow
 RESTART_RESULTS := $(RESTART_FLOW)/results/asap7/oberalp_tx/restart
-RESTART_FINAL   := $(RESTART_BUILD)/final
+RESTART_FINAL   := $(RESTART_LAYOUT)/final
 RESTART_GDS     := $(RESTART_FINAL)/oberalp_tx.gds
 RESTART_FLOW_ARGS = WORK_HOME=$(RESTART_FLOW) FLOW_VARIANT=restart
 
@@ -12,7 +19,7 @@ RESTART_FLOW_ARGS = WORK_HOME=$(RESTART_FLOW) FLOW_VARIANT=restart
 
 restart-eco: $(RESTART_RESULTS)/6_1_fill.odb
 restart-final: $(RESTART_GDS)
-restart-equivalence: $(RESTART_BUILD)/equivalence/passed
+restart-equivalence: $(RESTART_LAYOUT)/equivalence/passed
 
 # The restart's new logic on the spare kinds alone (eco/restart_spare_logic.sv), a module for each
 # region that takes its gates
@@ -63,28 +70,28 @@ ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(OBERALP_R
 ECO_RUN = ECO_SPARE_LOGIC="$(ECO_SPARE_LOGIC)" \
   $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco $(RESTART_FLOW_ARGS))
 
-$(RESTART_STAMPS)/eco: $(FINAL_GDS) $(SPARE_LOGIC_DIR)/passed FORCE
+$(RESTART_LAYOUT)/stamps/eco: $(FINAL_GDS) $(SPARE_LOGIC_DIR)/passed FORCE
 	$(call stamp,$@,$(ECO_INPUTS),$(TOOL_VERSIONS))
 
-$(RESTART_RESULTS)/6_1_fill.odb: $(RESTART_STAMPS)/eco
+$(RESTART_RESULTS)/6_1_fill.odb: $(RESTART_LAYOUT)/stamps/eco
 	rm -rf $(RESTART_FLOW) $(RESTART_FINAL)
 	mkdir -p $(RESTART_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(RESTART_RESULTS)/6_0_base.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(RESTART_RESULTS)/6_0_base.sdc
-	$(ECO_RUN) > $(RESTART_BUILD)/eco.log 2>&1 || { grep '^eco:' $(RESTART_BUILD)/eco.log | tail -n 20; tail -n 20 $(RESTART_BUILD)/eco.log; exit 1; }
-	grep '^eco:' $(RESTART_BUILD)/eco.log | grep -v 'leaf pins\|is spare\|free spares'
+	$(ECO_RUN) > $(RESTART_LAYOUT)/eco.log 2>&1 || { grep '^eco:' $(RESTART_LAYOUT)/eco.log | tail -n 20; tail -n 20 $(RESTART_LAYOUT)/eco.log; exit 1; }
+	grep '^eco:' $(RESTART_LAYOUT)/eco.log | grep -v 'leaf pins\|is spare\|free spares'
 	test -f $@
 
 # What the change needs as a metal-only change, by kind and region, with no spare taken
 restart-spare-need: $(FINAL_GDS) $(SPARE_LOGIC_DIR)/passed
-	rm -rf $(RESTART_BUILD)/need
-	mkdir -p $(RESTART_BUILD)/need/results/asap7/oberalp_tx/restart
-	cp $(FLOW_RESULTS)/6_final.odb $(RESTART_BUILD)/need/results/asap7/oberalp_tx/restart/6_0_base.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(RESTART_BUILD)/need/results/asap7/oberalp_tx/restart/6_0_base.sdc
+	rm -rf $(RESTART_LAYOUT)/need
+	mkdir -p $(RESTART_LAYOUT)/need/results/asap7/oberalp_tx/restart
+	cp $(FLOW_RESULTS)/6_final.odb $(RESTART_LAYOUT)/need/results/asap7/oberalp_tx/restart/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(RESTART_LAYOUT)/need/results/asap7/oberalp_tx/restart/6_0_base.sdc
 	ECO_COUNT_ONLY=1 ECO_SPARE_LOGIC="$(ECO_SPARE_LOGIC)" $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=need WORK_HOME=$(RESTART_BUILD)/need FLOW_VARIANT=restart) > $(RESTART_BUILD)/need.log 2>&1 \
-	  || { tail -n 20 $(RESTART_BUILD)/need.log; exit 1; }
-	grep '^eco: need' $(RESTART_BUILD)/need.log
+	  RUN_LOG_NAME_STEM=need WORK_HOME=$(RESTART_LAYOUT)/need FLOW_VARIANT=restart) > $(RESTART_LAYOUT)/need.log 2>&1 \
+	  || { tail -n 20 $(RESTART_LAYOUT)/need.log; exit 1; }
+	grep '^eco: need' $(RESTART_LAYOUT)/need.log
 
 # Final report, extraction and the merged GDS, with the base flow's own steps
 $(RESTART_GDS): $(RESTART_RESULTS)/6_1_fill.odb
@@ -95,14 +102,14 @@ $(RESTART_GDS): $(RESTART_RESULTS)/6_1_fill.odb
 	cp $(RESTART_RESULTS)/6_final.def $(RESTART_FINAL)/oberalp_tx.def
 	cp $(RESTART_RESULTS)/6_final.v $(RESTART_FINAL)/oberalp_tx.v
 	cp $(RESTART_RESULTS)/6_final.spef $(RESTART_FINAL)/oberalp_tx.spef
-	cp $(RESTART_RESULTS)/6_final.gds $@
+	python3 $(OBERALP_ROOT)/scripts/gds_dates.py $(RESTART_RESULTS)/6_final.gds $@
 
 # Equivalence of the ECO's netlist with the patched RTL, through its synthesized netlist. The proof's
 # copy of the ECO netlist gives the restart register's spare flops the register's names
 # (restart_registers.txt, written by the ECO).
-$(RESTART_BUILD)/equivalence/passed: $(RESTART_GDS) $(RESTART_NETLIST)
+$(RESTART_LAYOUT)/equivalence/passed: $(RESTART_GDS) $(RESTART_NETLIST)
 	rm -f $@
-	$(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_FINAL)/oberalp_tx.v,$(RESTART_BUILD)/equivalence/run,$(RESTART_RESULTS)/restart_registers.txt)
+	$(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_FINAL)/oberalp_tx.v,$(RESTART_LAYOUT)/equivalence/run,$(RESTART_RESULTS)/restart_registers.txt)
 	touch $@
 
 # The equivalence step must refuse the ECO netlist with two restart flops' data inputs swapped
@@ -110,14 +117,14 @@ $(RESTART_BUILD)/equivalence/passed: $(RESTART_GDS) $(RESTART_NETLIST)
 # may end undecided at its budget rather than with the difference; the step refuses the netlist
 # either way, and the target prints which. It takes about 20 minutes.
 .PHONY: test-restart-equivalence
-test-restart-equivalence: $(RESTART_BUILD)/equivalence/passed
-	mkdir -p $(RESTART_BUILD)/equivalence_fault
+test-restart-equivalence: $(RESTART_LAYOUT)/equivalence/passed
+	mkdir -p $(RESTART_LAYOUT)/equivalence_fault
 	python3 $(OBERALP_ROOT)/tests/cases/restart_swap.py $(RESTART_RESULTS)/restart_registers.txt \
-	  $(RESTART_FINAL)/oberalp_tx.v $(RESTART_BUILD)/equivalence_fault/oberalp_tx.v
-	status=0; $(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_BUILD)/equivalence_fault/oberalp_tx.v,$(RESTART_BUILD)/equivalence_fault/run,$(RESTART_RESULTS)/restart_registers.txt) \
-	  > $(RESTART_BUILD)/equivalence_fault/log 2>&1 || status=$$?; \
+	  $(RESTART_FINAL)/oberalp_tx.v $(RESTART_LAYOUT)/equivalence_fault/oberalp_tx.v
+	status=0; $(call EQUIVALENCE,$(RESTART_SYNTH)/sources.txt,$(RESTART_NETLIST),$(RESTART_SYNTH)/stages,$(RESTART_LAYOUT)/equivalence_fault/oberalp_tx.v,$(RESTART_LAYOUT)/equivalence_fault/run,$(RESTART_RESULTS)/restart_registers.txt) \
+	  > $(RESTART_LAYOUT)/equivalence_fault/log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "the equivalence step passed the swapped restart flops"; exit 1; fi; \
-	grep -o '$(PROOF_ANY_VERDICT)' $(RESTART_BUILD)/equivalence_fault/log | tail -1; \
+	grep -o '$(PROOF_ANY_VERDICT)' $(RESTART_LAYOUT)/equivalence_fault/log | tail -1; \
 	echo "the equivalence step refused the swapped restart flops (exit $$status)"
 
 # The project's own checks of the restart revision's layout and netlist, as the base's
@@ -125,8 +132,8 @@ test-restart-equivalence: $(RESTART_BUILD)/equivalence/passed
 
 # The ECO layout is the base's with the patch, so its added cells count against the base's synthesis.
 restart-check-layout: $(RESTART_GDS)
-	LAYOUT_STAGE=6_final SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt \
+	LAYOUT_STAGE=6_final SYNTH_RESULTS=$(SYNTH_BUILD)/results.txt \
 	  $(call FLOW,run RUN_SCRIPT=$(OBERALP_ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout $(RESTART_FLOW_ARGS))
 
 restart-scan-check restart-reset-check: restart-%: $(RESTART_GDS)
-	$(MAKE) --no-print-directory $* CHECK_NETLIST=$(RESTART_FINAL)/oberalp_tx.v NETCHECK_BUILD=$(RESTART_BUILD)/netcheck
+	$(MAKE) --no-print-directory $* CHECK_NETLIST=$(RESTART_FINAL)/oberalp_tx.v NETCHECK_BUILD=$(RESTART_LAYOUT)/netcheck

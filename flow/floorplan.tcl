@@ -8,12 +8,11 @@ set micron [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] scan.tcl]
 
 # Outline
-# The die is the specification's outline at RTL freeze, 263.25 by 175.5 um, which cells and macros
-# filled to 48% then. The core's corner lies on the site and row grid about 2 um inside the die. The
-# starting utilization is printed, and a netlist that would fill more than half the core fails here.
-set die_width 263.25
-set die_height 175.5
-set utilization_limit 0.50
+# The die and the bounds of the starting utilization are the outline's (flow/outline/). The core's
+# corner lies on the site and row grid about 2 um inside the die. Cells and macros are counted here,
+# and a netlist that fills the core outside the bounds fails.
+lassign $::env(OUTLINE_DIE) die_width die_height
+lassign $::env(OUTLINE_START_UTILIZATION) utilization_floor utilization_limit
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $micron}]
 set row_height [expr {double([$site getHeight]) / $micron}]
@@ -39,9 +38,9 @@ set core_width [expr {$sites * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
-if {$utilization > $utilization_limit} {
-  error [format "floorplan: cells and macros fill %.1f%% of the core, over %.0f%%" \
-    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_limit}]]
+if {$utilization < $utilization_floor || $utilization > $utilization_limit} {
+  error [format "floorplan: cells and macros fill %.1f%% of the core, outside %.1f%% to %.1f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_floor}] [expr {100.0 * $utilization_limit}]]
 }
 
 initialize_floorplan -site [$site getName] \
@@ -56,8 +55,9 @@ source $::env(MAKE_TRACKS)
 # pin side of every column whose pins face another column's back. The banks start at the share of
 # the core's width that the units west of them take in the first synthesis' area by unit: a tenth
 # for the ingress and half the staging logic, half for everything up to the transcoder.
-set channel 10.0
-set stack_gap 1.0
+lassign $::env(OUTLINE_BANKS_AT) staging_share context_share
+set channel $::env(OUTLINE_MACRO_CHANNEL)
+set stack_gap $::env(OUTLINE_MACRO_GAP)
 set core_x0 $margin_x
 set core_y0 $margin_y
 
@@ -72,8 +72,9 @@ proc bank_instances {block master_name pattern} {
 }
 
 # A bank's columns from west to east, each centred on the core's height; columns gives the number
-# of macros in each. Returns the east edge of the last column.
-proc place_bank {instances west columns orient} {
+# of macros in each. With a crossing, each column parts after its lower half, the larger, and the
+# gap is kept free of cells for the routes across the bank. Returns the east edge of the last column.
+proc place_bank {instances west columns orient {crossing 0.0}} {
   upvar micron micron channel channel stack_gap stack_gap core_y0 core_y0 core_height core_height
   set x $west
   set next 0
@@ -83,12 +84,26 @@ proc place_bank {instances west columns orient} {
     set master [[lindex $column 0] getMaster]
     set width [expr {double([$master getWidth]) / $micron}]
     set height [expr {double([$master getHeight]) / $micron}]
-    set stack [expr {$count * $height + ($count - 1) * $stack_gap}]
+    if {$crossing > 0.0 && $count > 1} {
+      set lower [expr {($count + 1) / 2}]
+      set stack [expr {$count * $height + ($count - 2) * $stack_gap + $crossing}]
+    } else {
+      set lower $count
+      set stack [expr {$count * $height + ($count - 1) * $stack_gap}]
+    }
     set y [expr {$core_y0 + ($core_height - $stack) / 2.0}]
+    set index 0
     foreach inst $column {
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
       $inst setPlacementStatus FIRM
-      set y [expr {$y + $height + $stack_gap}]
+      incr index
+      set y [expr {$y + $height}]
+      if {$index == $lower && $lower < $count} {
+        create_blockage -region [list $x $y [expr {$x + $width}] [expr {$y + $crossing}]]
+        set y [expr {$y + $crossing}]
+      } else {
+        set y [expr {$y + $stack_gap}]
+      }
     }
     set x [expr {$x + $width + $channel}]
   }
@@ -107,19 +122,26 @@ foreach bank {staging residue parity} {
   }
 }
 
-# A bank stands as two columns, the first the taller: four and three for seven macros.
-proc columns {instances} {
+# A bank stands as two columns, the first the taller: four and three for seven macros. A context
+# bank may stand as one column instead (OUTLINE_CONTEXT_COLUMNS).
+proc columns {instances {count_of_columns 2}} {
   set count [llength $instances]
+  if {$count_of_columns == 1} {
+    return [list $count]
+  }
   return [list [expr {($count + 1) / 2}] [expr {$count / 2}]]
 }
 
 # Staging banks face the frame stage to the east; the residue bank faces the transcoder to the
 # west; the parity bank stands back to back with it and faces the encoder to the east.
-set staging_west [expr {$core_x0 + 0.10 * $core_width}]
+set staging_west [expr {$core_x0 + $staging_share * $core_width}]
 place_bank $staging $staging_west [columns $staging] MY
-set residue_west [expr {$core_x0 + 0.50 * $core_width}]
-set residue_east [place_bank $residue $residue_west [columns $residue] R0]
-set parity_east [place_bank $parity [expr {$residue_east + 2.0}] [lreverse [columns $parity]] MY]
+set residue_west [expr {$core_x0 + $context_share * $core_width}]
+set crossing $::env(OUTLINE_CONTEXT_CROSSING)
+set context_columns $::env(OUTLINE_CONTEXT_COLUMNS)
+set residue_east [place_bank $residue $residue_west [columns $residue $context_columns] R0 $crossing]
+set parity_east [place_bank $parity [expr {$residue_east + 2.0}] [lreverse [columns $parity $context_columns]] MY \
+  $crossing]
 puts [format "floorplan: staging at %.1f um, residue at %.1f um, parity to %.1f um" \
   $staging_west $residue_west $parity_east]
 

@@ -9,7 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # logic that feeds them, back to the registers and ports before it.
 set block [ord::get_db_block]
 set loop_registers {u_rs_encoder.remainder*}
-set loop_padding 2
+set loop_padding $::env(OUTLINE_LOOP_PADDING)
 
 set queue {}
 foreach inst [$block getInsts] {

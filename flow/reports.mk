@@ -35,7 +35,7 @@ cell-kinds:
 	    > $(LAYOUT_REPORT_DIR)/inventory_$$stage.out 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h 'stage_inventory:' $(LAYOUT_REPORT_DIR)/inventory_*.out; exit $$status
-	SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_RESULTS=$(SYNTH_BUILD)/results.txt \
 	  CELL_STAGES="$(CELL_STAGES)" INVENTORY_DIR=$(LAYOUT_REPORT_DIR) \
 	  $(call LAYOUT_REPORT_RUN,cell_kinds)
 

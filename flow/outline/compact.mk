@@ -1,0 +1,36 @@
+# Compact outline of oberalp_tx: the same design in a slot of the cost-reduced part
+
+# Floorplan
+# 1.5 times as wide as high and filled to 60% by cells, macros and spares at the start. The die is
+# 587 rows high, the tallest whole number of rows within the limit of 37,800 um2.
+export OUTLINE_DIE               = 237.762 158.49
+export OUTLINE_START_UTILIZATION = 0.595 0.605
+export CORE_UTILIZATION          = 60
+
+# Register files
+# Over the register files only M6 runs east to west, and in this core the routes from the transcoder
+# to the encoder overflowed it along the parity bank's pin edge. Each context column parts at the
+# core's middle, and the gap carries them on M2 and M4.
+export OUTLINE_BANKS_AT         = 0.10 0.50
+export OUTLINE_MACRO_CHANNEL    = 10.0
+export OUTLINE_MACRO_GAP        = 2.0
+export OUTLINE_CONTEXT_COLUMNS  = 1
+export OUTLINE_CONTEXT_CROSSING = 4.0
+
+# Placement
+export PLACE_DENSITY        = 0.70
+export OUTLINE_LOOP_PADDING = 3
+
+# Clock tree
+# The register files' clock pins stay on the clock net, so that the tree builder balances them with
+# the registers.
+export OUTLINE_MACRO_CLOCKS = in_tree
+
+# Routing
+# Detailed routing starts only from global routes with no gcell edge over capacity.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_overflow.tcl
+
+# Layout check
+# The tree's spread at the port registers keeps 10 ps of margin on sign-off's limit of 44.4 ps.
+export OUTLINE_FINAL_UTILIZATION = 0.68
+export OUTLINE_PORT_SKEW         = 34.4

@@ -9,9 +9,17 @@ proc fail {text} {
   puts "check_floorplan: FAIL $text"
 }
 
+# The starting utilization is read before placement's repairs, on the database that holds the
+# synthesized cells, macros, spares and pins (FLOORPLAN_CHECK_STAGE=3_2_place_iop). Every other
+# target is read on the placed design.
+set stage 3_place
+if {[info exists ::env(FLOORPLAN_CHECK_STAGE)]} {
+  set stage $::env(FLOORPLAN_CHECK_STAGE)
+}
+set start_only [expr {$stage ne "3_place"}]
 if {[catch {ord::get_db_block} block] || $block eq "NULL"} {
   source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 3_place.odb 3_place.sdc
+  load_design $stage.odb 2_floorplan.sdc
   set block [ord::get_db_block]
 }
 set micron [$block getDbUnitsPerMicron]
@@ -21,8 +29,9 @@ proc um {value} {
 }
 
 # Targets
+# The outline's settings (flow/outline/) give the bounds of the starting utilization.
 set aspect 1.5
-set utilization_range {0.47 0.62}
+set utilization_range $::env(OUTLINE_START_UTILIZATION)
 set macro_keep_out 1.5
 set pin_channel 8.0
 set chain_count 16
@@ -46,23 +55,48 @@ if {abs($die_width / $die_height - $aspect) > 0.002 * $aspect} {
   fail [format "die is %.3f x %.3f um, not %.1f times as wide as high" $die_width $die_height $aspect]
 }
 set area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {$area + $cell_area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   }
 }
-set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-puts [format "check_floorplan: die %.2f x %.2f um, utilization %.3f, %d macros" \
-  $die_width $die_height $utilization [llength $macros]]
-lassign $utilization_range low high
-if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.3f lies outside %.2f to %.2f" $utilization $low $high]
-}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+puts [format "check_floorplan: die %.3f x %.3f um, %.0f um2, core %.0f um2, %d macros" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_area [llength $macros]]
 if {![llength $macros]} {
   fail "the design holds no macro"
+}
+
+# Starting utilization: cells, macros, spares and their ties over the core, taps left out
+if {$start_only} {
+  set utilization [expr {$area / $core_area}]
+  puts [format "check_floorplan: at %s, cells, macros and spares %.0f um2 (spares %.1f um2), starting utilization %.2f%%" \
+    $stage $area $spare_area [expr {100.0 * $utilization}]]
+  lassign $utilization_range low high
+  if {$utilization < $low || $utilization > $high} {
+    fail [format "starting utilization %.2f%% lies outside %.1f%% to %.1f%%" \
+      [expr {100.0 * $utilization}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
+  }
+  if {$spare_area <= 0.0} {
+    fail "no spare cell at $stage"
+  }
+  if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] failures"
+    exit 1
+  }
+  puts "check_floorplan: passed at $stage"
+  exit 0
 }
 
 # Macros: orientation, keep-outs and the channel on the pin side

@@ -1,6 +1,7 @@
 # Holds a layout after the clock tree to the targets that sign-off does not measure: the SLVT share
 # of cells, utilization of the core, the cells that the layout steps add to the synthesized netlist
-# and the hold buffers among them, and insertion delay and skew at the port registers. Any miss, or
+# and the hold buffers among them, insertion delay and skew at the port registers, and the outline's
+# goal for port skew. Any miss, or
 # anything that can't be read, fails the run. SYNTH_RESULTS names the synthesis results that give the
 # synthesized cell count.
 
@@ -25,7 +26,8 @@ proc um2 {master} {
 
 # Targets
 set slvt_limit 0.35
-set utilization_limit 0.62
+set utilization_limit $::env(OUTLINE_FINAL_UTILIZATION)
+set port_skew_limit $::env(OUTLINE_PORT_SKEW)
 set insertion_limit 400.0
 set added_limit 9000
 set hold_limit 3000
@@ -270,6 +272,39 @@ dict for {clock patterns} $interfaces {
       fail [format "%s: port registers spread %.1f ps at %s, from %s to %s, over %.0f ps" \
         $clock $spread $corner $first $last $spread_limit]
     }
+  }
+}
+
+# Port skew of clk
+# In the functional mode nearly every register of clk lies on a port path, so sign-off's port skew is
+# the widest distance of any register's clock arrival from the mean of all. The outline sets the goal.
+set clock_pins [lsearch -all -inline [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] { get_full_name $pin }] */CLK]
+if {![llength $clock_pins]} {
+  fail "clk: no register clock pin"
+}
+foreach corner $::env(CORNERS) {
+  set arrivals {}
+  foreach name $clock_pins {
+    set arrival [clock_arrival [get_pins $name] clk $corner]
+    if {$arrival eq ""} {
+      fail "clk: no arrival at $name at the $corner corner"
+      break
+    }
+    lappend arrivals [list $arrival $name]
+  }
+  if {[llength $arrivals] != [llength $clock_pins]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest first
+  lassign [lindex $arrivals end] latest last
+  set skew [expr {max($latest - $mean, $mean - $earliest)}]
+  set far [expr {$latest - $mean >= $mean - $earliest ? $last : $first}]
+  puts [format "check_layout: clk at %s, %d registers, mean %.1f ps, %.1f to %.1f, port skew %.1f ps at %s" \
+    $corner [llength $arrivals] $mean $earliest $latest $skew $far]
+  if {$skew > $port_skew_limit} {
+    fail [format "clk: port skew %.1f ps at %s (%s), over %.1f ps" $skew $corner $far $port_skew_limit]
   }
 }
 

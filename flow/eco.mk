@@ -29,7 +29,8 @@ SPARE_LOGIC_MODULES := register_file=restart_request_logic calendar=restart_cale
 RESTART_SPARE_LOGIC := $(foreach entry,$(SPARE_LOGIC_MODULES),$(SPARE_LOGIC_DIR)/$(lastword $(subst =, ,$(entry))).v)
 RESTART_REQUEST_LOGIC := $(SPARE_LOGIC_DIR)/restart_request_logic.v
 ECO_SPARE_LOGIC = $(foreach entry,$(SPARE_LOGIC_MODULES),$(firstword $(subst =, ,$(entry)))=$(SPARE_LOGIC_DIR)/$(lastword $(subst =, ,$(entry))).v)
-SPARE_FILES := $(OBERALP_ROOT)/flow/spare_plan.tcl $(OBERALP_ROOT)/flow/spare_kinds.txt
+SPARE_FILES := $(OBERALP_ROOT)/flow/spare_plan.tcl $(OBERALP_ROOT)/flow/spare_kinds.txt \
+  $(OBERALP_ROOT)/flow/outline/$(OUTLINE).mk
 
 $(RESTART_STAMPS)/spare_logic: FORCE
 	$(call stamp,$@,$(OBERALP_ROOT)/rtl/oberalp_pkg.sv $(OBERALP_ROOT)/eco/restart_spare_logic.sv \

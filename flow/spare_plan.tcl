@@ -56,6 +56,14 @@ set spare_regions {
   }
 }
 
+# Counts that the outline sets apart (OUTLINE_SPARE_COUNTS, in threes of region, kind and count)
+foreach {region kind count} $::env(OUTLINE_SPARE_COUNTS) {
+  if {![dict exists $spare_regions $region cells $kind]} {
+    error "spare plan: region $region has no spare $kind"
+  }
+  dict set spare_regions $region cells $kind $count
+}
+
 # A sparse grid over the rest of the core, for changes not yet known: one set at the centre of each
 # cell of a grid of so many columns and rows
 set spare_grid {

@@ -21,6 +21,11 @@ export OUTLINE_CONTEXT_CROSSING = 4.0
 export PLACE_DENSITY        = 0.70
 export OUTLINE_LOOP_PADDING = 3
 
+# Spares
+# The restart took 7 repeaters beside the distributor on this base, more than half of the plan's 12
+# spare buffers there, so the region holds 16.
+export OUTLINE_SPARE_COUNTS = distributor BUFx4f_ASAP7_75t_L 16
+
 # Clock tree
 # The register files' clock pins stay on the clock net, so that the tree builder balances them with
 # the registers.

@@ -20,6 +20,10 @@ export OUTLINE_CONTEXT_CROSSING = 0.0
 export PLACE_DENSITY        = 0.62
 export OUTLINE_LOOP_PADDING = 2
 
+# Spares
+# The spare plan's counts (flow/spare_plan.tcl) stand as they are.
+export OUTLINE_SPARE_COUNTS = 
+
 # Clock tree
 # The register files' clock pins are hung on the tree after it is built, as in release 1.3.
 export OUTLINE_MACRO_CLOCKS = after_tree

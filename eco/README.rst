@@ -28,7 +28,11 @@ stopped (in 100GbE mode the even port of the pair owns both lanes).
 Targets
 -------
 
-Every target builds in ``RESTART_BUILD``, ``build/restart`` by default.
+Every target builds in ``RESTART_BUILD``, ``build/restart`` by default. The ECO and what follows it
+(``restart-final``, ``restart-equivalence``, ``restart-spare-need`` and the layout checks) build the
+restart layout of the outline that ``OUTLINE`` names: ``build/restart`` for the full size and
+``build/compact_restart`` for ``OUTLINE=compact``, each on its own outline's base. The patched RTL, its
+synthesis and the spares' new logic are the same for both outlines.
 
 ========================== ================================================================
 Target                     Result

@@ -336,3 +336,65 @@ compares later runs with.
      - cells added, moved, resized and removed 0; 103 spares and 14 spare buffers; 203 nets rerouted;
        equiv proved in 1,101 s; 246.26 mW
      - ``2026-12-22-release-1.3-signoff.rst``
+   * - Release 1.3's tree step on a copy of its placement, register files on the tree
+     - c9e58b0, 5981ebb's flow with the tree step changed
+     - final, the router's figures and the port-skew measure of the layout check
+     - +24.1 (release +23.8)
+     - 0
+     - +12.8
+     -
+     -
+     - port skew 9.0 ps at SS (release 40.1 by the same measure); 7,795 added, 1,907 hold buffers
+     - ``2026-12-22-clock-port-skew.rst``
+   * - Full size with the flow set by outline, both revisions from synthesis
+     - c9e58b0, 028acac
+     - final; DEF and GDS compared with the build of 5981ebb
+     -
+     -
+     -
+     - 17
+     -
+     - base and restart DEF equal byte for byte, GDS equal with zero dates
+     - ``2026-12-22-full-size-unchanged.rst``
+   * - Compact outline, first trial (two columns a context bank)
+     - c9e58b0, 028acac's flow with the trial's settings
+     - final, sign-off's slack, electrical and clock checks
+     - +30.6 (placed +33.2, router +23.2)
+     - 0
+     - +12.3
+     - 55
+     - 0
+     - port skew 20.6 ps at SS (layout check); 6,905 added, 1,218 hold buffers
+     - ``2026-12-22-compact-floorplan.rst``
+   * - Compact outline, eight floorplan trials
+     - c9e58b0, as above
+     - final, the router's figures
+     - +22.7 to +35.7 (router)
+     - 0
+     - +11.5 to +12.9
+     - 11 to 0
+     - 0
+     - one column a bank, 2 um gaps and a 4 um crossing ended with no overflow
+     - ``2026-12-22-compact-floorplan.rst``
+   * - Compact base, whole sign-off with ``--record``
+     - c9e58b0, a8ceeb9
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +34.0 (placed +47.8)
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 113,479 synthesized, 122,067 placed (7,925 added, 2,048 hold buffers, 584 spares and 79 ties);
+       243.92 mW; 37,682.9 um2 at 62.4%
+     - ``2026-12-22-compact-signoff.rst``
+   * - Compact restart revision, whole sign-off with ``--record``
+     - c9e58b0 with ``eco/restart-rtl.patch``, a8ceeb9
+     - metal-only ECO to GDS, sign-off, SIGNOFF PASS (30 passed)
+     - +21.7 (ECO on global routes +0.4 by the router)
+     - 0
+     - +12.3
+     -
+     - 0
+     - cells added, moved, resized and removed 0; 120 spares (17 repeaters); 212 nets rerouted;
+       243.93 mW
+     - ``2026-12-22-compact-signoff.rst``, ``2026-12-22-compact-restart.rst``

@@ -406,3 +406,145 @@ are the findings, with the test or run that now settles each, or the reason it s
      - Two ``reg_clk`` spare flops beside the register port. The ECO writes the spare inventory left
        (``spare_inventory.txt``), and the integration notes say how a later change uses it
      - Inventory in ``runs/2026-12-21-spare-plan.rst``
+
+Compact outline
+---------------
+
+The compact outline's floorplan (specification, Floorplan, Compact outline) was reviewed twice by a
+reader who had only the specification with the plan and ran nothing. The first plan kept the full
+size's four columns of context macros, parted at the core's middle by a 4 um crossing; rows C1 to C11
+are its findings. Trial layouts then changed the plan to one column a bank (``runs/2026-12-22-compact-floorplan.rst``),
+and rows D1 to D11 are the findings on that version. Each row gives the test or run that settles it on
+the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The sizes table gave the compact core 587 rows, which is the die's height; the core is 571. A
+       start of 60.1% fails a check held to 60%
+     - minor
+     - The table gives 571 rows for the core and 587 for the die; the floorplan check holds the start
+       to 59.5 to 60.5%
+     - Floorplan check: 60.11%
+   * - C2
+     - Placement at a density of 0.70 has little room above the start once the channels are blocked
+     - serious
+     - One column a bank frees 32 um of the core's width; the 2 um gaps lie inside the macros' keep-outs
+     - Global placement ended at its overflow target; 62.4% final utilization
+   * - C3
+     - The region east of the banks shrinks by 24% and the fold overflows global routing there
+     - minor
+     - Padding of three sites on the loop's cells; one column a bank
+     - Global routing ends with no edge over capacity; the busiest tile uses 54.9% of its horizontal
+       tracks (congestion map)
+   * - C4
+     - The crossing adds about 15% of the tracks across the columns, and the overflow moves to the
+       mouths of the pin channels rather than going
+     - serious
+     - Seen in the trials: a crossing left 3 to 11 edges over capacity in four columns. One column a
+       bank with 2 um gaps cleared it
+     - Trials table in the floorplan record
+   * - C5
+     - A grid set of spares lands in the crossing
+     - serious
+     - Spares are placed only on free sites outside macros, their halos and blockages, nearest first
+     - Floorplan check: no cell within 1.5 um of a macro; the crossing's blockage holds no cell
+   * - C6
+     - 1 um and 4 um spacers are off the M4 track grid, so pins of the middle macros are off track
+     - minor
+     - None needed: the macro placer puts every macro's origin on the M4 grid (all 14 context macros
+       at the same track phase in the DEF)
+     - Sign-off ``drc`` and the router's pin access
+   * - C7
+     - Static drop rises 1.23 times on average with the power density
+     - minor
+     - None
+     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%)
+   * - C8
+     - The 320-bit bus to the fold crosses the banks in the loop's cycle
+     - minor
+     - None
+     - Placed setup at SS +47.8 ps; sign-off +34.0 ps at SS, hold +12.3 ps at FF
+   * - C9
+     - The staging columns have no crossing and 25% less open core beside them
+     - minor
+     - None
+     - No edge over capacity beside them; setup as C8
+   * - C10
+     - Spare windows may lack free sites, and the need must be recounted on the compact base
+     - minor
+     - The need was recounted: 103 cells as on the full size, and 7 repeaters beside the distributor,
+       against 12 spare buffers there, so the compact outline holds 16
+     - ``make restart-spare-need``; spare record
+   * - C11
+     - Nothing in the plan acts on the port skew, yet the goal is 34.4 ps
+     - serious
+     - The register files' clock pins stay on the clock net for the tree builder
+       (``runs/2026-12-22-clock-port-skew.rst``)
+     - Layout check: 8.6 ps at SS; sign-off ``clocks``: 7.9 ps at SS, 10.1 ps at FF
+   * - D1
+     - The pin edges face logic with no channel, and escapes take up to 57% of M4 there
+     - minor
+     - None beyond the 2 um gaps
+     - No edge over capacity; tightest area at the residue pin edge, 119% of what detailed routing can fill
+   * - D2
+     - Repeaters land in the 2 um gaps and in the slot between the two columns
+     - minor
+     - None needed: both lie inside the macros' 1.5 um keep-outs
+     - Floorplan check: no cell within 1.5 um of a macro
+   * - D3
+     - The 2 um and 4 um spacings and the centring offset are off the M4 grid
+     - serious
+     - As C6
+     - As C6
+   * - D4
+     - The 11.3 um strip below the banks holds the clock root, resets, register port and calendar control
+     - minor
+     - None
+     - Setup and hold as C8; no edge over capacity; ``clk`` latency 240.1 ps at SS (full size 244.5)
+   * - D5
+     - Spare windows near the banks keep only slivers, and the grid's west column lands on the staging
+       macros
+     - minor
+     - Spares move to the nearest free sites
+     - The restart took no spare outside its home region; its farthest spare was 99.8 um from the
+       cell it replaces
+   * - D6
+     - 1,107 register-file write inputs need hold, 1,100 to 3,300 buffers against 3,000
+     - minor
+     - None
+     - Layout check: 2,048 hold buffers, 7,925 cells added
+   * - D7
+     - The east branch of the tree crosses the banks and may run late, and several register-file clock
+       pins may share a leaf
+     - minor
+     - As C11
+     - As C11
+   * - D8
+     - Padding of three sites at 0.70 leaves the placer less room than the full size had
+     - minor
+     - None
+     - Global placement ended at its overflow target; placed setup as C8
+   * - D9
+     - The loop's and the residue's words spread along 131.6 um of pins
+     - minor
+     - None
+     - Setup as C8
+   * - D10
+     - The context macros' power over 14.2 by 131.6 um is 1.74 times the full size's density, and only
+       2.6 M7 straps cross the pair
+     - serious
+     - None
+     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%)
+   * - D11
+     - A base closed at zero overflow leaves the metal-only restart little room
+     - minor
+     - None
+     - Compact restart: 212 nets rerouted, no cell added, 0 DRC violations, setup +21.7 ps at SS

@@ -549,6 +549,42 @@ each 128x64 macro, on top of the macros' own Liberty power. With that, each of t
 macros draws about 7.7 mW, and they stand close together in the middle of the block, so the drop
 gathers in the few vias under each macro and in the upper straps above the group. Signals use M1 to M7.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+A cost-reduced part gives each group a smaller slot, so the same netlist is also laid out in a compact
+outline. The die is 237.762 by 158.49 um (37,683 um2, 18% less than the full size), still 1.5 times as
+wide as high, and its core of 233.66 by 154.17 um starts 60% full of cells, macros and spares (21,655
+um2, against 48.8% in the full size). Everything else follows the full-size floorplan, scaled to the
+core. The outline's settings are the only difference between the two layouts.
+
+The macros keep their order and their shares of the core's width. The staging banks start at a tenth
+of it (25.4 um), as columns of three and two 128x64 macros. The context banks start at half (118.9 um),
+and there the compact core differs. In the full size's four columns of context macros, only M6 runs
+east to west over the register files, and in this core the routes from the transcoder to the encoder
+overfilled it along the parity bank's pin edge (55 gcell edges over capacity at global routing). Each
+context bank therefore stands as one column of seven, the residue bank's pins facing the transcoder
+and the parity bank's the encoder, back to back 2 um apart, so the banks take 14.2 um of the core's
+width instead of 46.3. The macros of every column stand 2 um apart instead of 1, and each context
+column parts after its lower four macros with a 4 um gap that is kept free of cells. The gaps carry
+routes across the banks on M2 and M4. A context column is then 131.6 um high, centred with 11.3 um
+above and below, and the staging column of three 104.8 um.
+
+The pins keep their edges. The 338 egress pins take about 98 um of the 158.5 um west edge, the 390 lane
+pins about 54 um of the east edge, and the 113 pins of the south edge keep the clock and reset entries
+within 6 um of its middle. The grid is the full size's, which now carries the same power over 18% less
+area (6.5 mW per 1,000 um2 instead of 5.3). Global placement aims at a density of 0.70 instead of
+0.62, and the parity loop's cells are padded by three sites instead of two, which spreads the fold over
+more rows. Global routing must end with no gcell edge over capacity before detailed routing starts.
+The spare regions keep their kinds, counts and 12 um windows round the registers that the restart
+touches, and the grid of spares keeps its four columns and three rows.
+
+The register files' clock pins stay on the clock net when the tree is built, so the tree builder
+gives each a leaf buffer of its own and balances it with the registers. In the full size they are
+hung on the tree afterwards, and their buffers load trunk nets that were balanced without them, which
+made one branch around the context banks up to 40 ps late at SS. The compact tree's goal for the
+spread at the port registers is 34.4 ps, 10 ps inside the limit.
+
 Sizes and margins
 -----------------
 
@@ -576,6 +612,18 @@ Sizes and margins
    * - Parity loop at SS
      - about 770 ps of 862
      - Clock to Q, select, eight or nine XOR2 levels, setup, 5% derate
+   * - Full-size core
+     - 259.15 by 171.18 um, 48.8% at the start
+     - 21,655 um2 of cells, macros and spares in a die of 263.25 by 175.5 um
+   * - Compact core
+     - 233.66 by 154.17 um, 571 rows, 60.1% at the start
+     - The same area in a die of 237.762 by 158.49 um (37,683 um2, at most 37,800)
+   * - Context column in the compact core
+     - 131.6 um of 154.17
+     - Seven 16.8 um macros, five 2 um gaps and the 4 um crossing
+   * - Clock spread at the port registers
+     - 44.4 ps, compact goal 34.4 ps
+     - 5% of the period about the mean, and 10 ps of margin
 
 Restart revision
 ----------------

@@ -2,7 +2,8 @@ Oberalp-MAC transmit group: integration
 =======================================
 
 ``oberalp_tx`` is delivered as one flat hard block in ASAP7, 263.25 by 175.5 um, with its own power
-grid, two clock trees and 19 register-file macros inside. A chip places it as a macro, feeds VDD and
+grid, two clock trees and 19 register-file macros inside. A compact derivative of the same netlist,
+237.762 by 158.49 um, serves a part with smaller slots (Compact outline, below). A chip places it as a macro, feeds VDD and
 VSS to its M8 straps, brings the two clocks and two resets to the south edge, and times it from its
 Liberty views or, flat, from its netlist and SPEF. This document gives what the chip team needs for
 that. Function and registers are in the interface document, and the reasons behind the floorplan
@@ -413,6 +414,84 @@ masks, base or restart, and from that inventory:
 
 A change that needs a kind that the spares lack, or more of a kind than a region holds, can't go in
 through the metal masks alone.
+
+Compact outline
+---------------
+
+The compact outline is the same netlist, laid out by the same flow with the compact outline's
+settings, in a die of 237.762 by 158.49 um (37,683 um2) that starts 60% full. It has a base and a
+restart revision like the full size, and the restart revision is again a metal-only change of the
+compact base. Its views are in ``build/handoff/compact`` and ``build/handoff/compact_restart``, made
+and read back by ``make handoff`` as the full size's are (``make handoff-base handoff-restart
+OUTLINE=compact`` for these two alone). The compact views and the full-size views are different
+blocks: a chip takes one outline for all its groups, and its floorplan and timing follow that
+outline's abstract and Liberty.
+
+.. list-table:: Status of the compact revisions
+   :header-rows: 1
+   :widths: 12 38 22 28
+
+   * - Revision
+     - Sign-off verdict
+     - Run
+     - Open
+   * - Compact base
+     - ``SIGNOFF PASS oberalp_tx_compact: 28 passed``, and the project's layout, scan and reset checks
+       pass
+     - ``make signoff-base OUTLINE=compact SIGNOFF_FLAGS=--record``, commit a8ceeb9
+       (``runs/2026-12-22-compact-signoff.rst``)
+     - Not yet judged under the release bars
+   * - Compact restart
+     - ``SIGNOFF PASS oberalp_tx_compact_restart: 30 passed``, with ``base_layers`` frozen and no cell
+       added, moved, resized or removed, and the project's layout, scan and reset checks pass
+     - ``make signoff-restart OUTLINE=compact SIGNOFF_FLAGS=--record``, commit a8ceeb9
+     - As the compact base. Setup at SS +21.7 ps, on a path through the restart's new logic
+
+What differs from the full size is below; everything else in this document holds for both outlines.
+The supply straps run as in the full size, 14 for each rail from x = 2.052 to 235.71 um. The context
+register files stand as two columns of seven in the middle of the block (x 118.9 to 133.0 um) instead
+of four columns, which a chip sees only through the abstract's obstructions.
+
+.. list-table:: Signal pins by edge, compact outline
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - West
+     - M4
+     - 338
+     - 5.196 to 103.308
+   * - East
+     - M4
+     - 390
+     - 2.316 to 70.668
+   * - South
+     - M5
+     - 113
+     - 0.780 to 233.964
+
+.. list-table:: Clock and reset entries, compact outline, south edge, M5
+   :header-rows: 1
+
+   * - Port
+     - x (um)
+   * - ``reg_rst_n``
+     - 112.908
+   * - ``rst_n``
+     - 113.100
+   * - ``reg_clk``
+     - 113.196
+   * - ``clk``
+     - 119.052
+
+The compact tree puts the register files' clock pins on leaves of their own, so its spread at the
+port registers is 10.1 ps at the worst corner (7.9 ps at SS), against 40.8 ps in the full size. The
+clock insertion that the compact timing views give is 196.2 to 226.3 ps for ``clk`` at SS and 117.9 to
+138.9 ps at FF, and 41.5 to 48.8 ps and 26.5 to 30.8 ps for ``reg_clk``, all read from the views at
+the smallest input slew. A chip that balances its clock to the block takes these numbers for the
+compact outline.
 
 Estimates
 ---------

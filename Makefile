@@ -123,6 +123,7 @@ in_parallel = pids=; for item in $(2); do $(1) & pids="$$pids $$!"; done; \
 handoff:
 	$(MAKE) --no-print-directory handoff-base handoff-restart OUTLINE=full
 	$(MAKE) --no-print-directory handoff-base handoff-restart OUTLINE=compact
+	$(MAKE) --no-print-directory test-check-views
 
 handoff-base: $(FINAL_GDS)
 handoff-restart: $(RESTART_GDS)
@@ -182,7 +183,8 @@ handoff-base handoff-restart: handoff-%:
 
 # The view checks must fail on the planted faults of tests/cases, with each expected line: an SDC
 # against the base revision's netlist, and faults made from the base revision's views (an abstract
-# without its clk pin, a timing view whose cell has another name, a GDS with another top cell).
+# without its clk pin, a timing view whose cell has another name, a GDS with another top cell, a fast
+# view with the slow view's delays).
 VIEW_FAULT_CASE := $(CURDIR)/tests/cases/view_faults
 FAULT_DIR = $(HANDOFF_DIR)/faults
 
@@ -206,6 +208,11 @@ test-check-views:
 	  echo "check_views passed a timing view without the cell oberalp_tx"; exit 1; fi
 	if $(PYTHON_EXE) scripts/check_gds.py $(FAULT_DIR)/oberalp_tx.gds $(HANDOFF_DIR)/base/oberalp_tx.lef oberalp_tx \
 	  > $(FAULT_DIR)/gds.log 2>&1; then echo "check_gds passed a GDS without the top cell oberalp_tx"; exit 1; fi
+	mkdir -p $(FAULT_DIR)/mixed
+	cp $(HANDOFF_DIR)/base/oberalp_tx.lef $(FAULT_DIR)/mixed/
+	for corner in slow fast; do cp $(HANDOFF_DIR)/base/oberalp_tx_slow.lib $(FAULT_DIR)/mixed/oberalp_tx_$$corner.lib; done
+	if $(PYTHON_EXE) scripts/handoff_figures.py $(FAULT_DIR)/mixed > $(FAULT_DIR)/mixed.log 2>&1; then \
+	  echo "handoff_figures passed a fast view with the slow view's delays"; exit 1; fi
 	while read -r line; do \
 	  cat $(FAULT_DIR)/*.log | grep -Eq "$$line" || { echo "not reported: $$line"; exit 1; }; \
 	done < $(VIEW_FAULT_CASE).expected

@@ -97,10 +97,22 @@ def main():
               f" {pitch:.2f} um pitch, x {x0} to {x1}")
 
     print("\nClock insertion in the timing views, at the smallest input slew, ps (min / max)")
+    insertion = {}
     for corner in ("slow", "fast"):
         for clock in CLOCKS:
             paths = clock_tree_paths(folder / f"oberalp_tx_{corner}.lib", clock)
+            insertion[corner, clock] = paths
             print(f"  {corner:5} {clock:8} {paths['min']:.1f} / {paths['max']:.1f}")
+
+    # A view written with both corners loaded carries the slow delays in the fast view too, which
+    # hides hold misses at the top: the fast view's latest insertion must lie below the slow view's
+    # earliest
+    mixed = [clock for clock in CLOCKS if insertion["fast", clock]["max"] >= insertion["slow", clock]["min"]]
+    for clock in mixed:
+        print(f"handoff_figures: FAIL fast view's {clock} insertion {insertion['fast', clock]['max']:.1f} ps"
+              f" is not below the slow view's {insertion['slow', clock]['min']:.1f} ps")
+    if mixed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

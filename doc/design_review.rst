@@ -471,7 +471,7 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - The 320-bit bus to the fold crosses the banks in the loop's cycle
      - minor
      - None
-     - Placed setup at SS +47.8 ps; sign-off +34.0 ps at SS, hold +12.3 ps at FF
+     - Placed setup at SS +42.0 ps (release run at c321cc3); sign-off +34.0 ps at SS, hold +12.3 ps at FF
    * - C9
      - The staging columns have no crossing and 25% less open core beside them
      - minor

@@ -20,8 +20,10 @@ restart can go in through the metal and via masks after the base's masks are mad
 into a chip in place of the base's.
 
 Both revisions are signed off in release 1.3, under the sign-off command's release bars, by one
-whole run at commit 5981ebb. A chip takes the base, or the restart revision where it needs the
-per-port restart.
+whole run at commit 5981ebb. Releases 1.4 (a85d8b3) and 1.4.1 (c321cc3) rebuilt the same full-size
+layouts byte for byte and signed them off again, and release 1.4.1's views of every configuration
+were written and read back from its release build (``runs/2026-12-22-release-1.4.1-signoff.rst``). A
+chip takes the base, or the restart revision where it needs the per-port restart.
 
 .. list-table:: Status of the revisions, release 1.3
    :header-rows: 1
@@ -436,16 +438,17 @@ outline's abstract and Liberty.
      - Run
      - Open
    * - Compact base
-     - ``SIGNOFF PASS oberalp_tx_compact: 28 passed``, and the project's layout, scan and reset checks
-       pass
-     - ``make signoff-base OUTLINE=compact SIGNOFF_FLAGS=--record``, commit a8ceeb9
-       (``runs/2026-12-22-compact-signoff.rst``)
-     - Not yet judged under the release bars
+     - ``SIGNOFF PASS oberalp_tx_compact: 29 passed`` under the release bars, and the project's layout,
+       scan and reset checks pass
+     - release 1.4.1, ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` at commit c321cc3
+       (``runs/2026-12-22-release-1.4.1-signoff.rst``)
+     - None of its own
    * - Compact restart
-     - ``SIGNOFF PASS oberalp_tx_compact_restart: 30 passed``, with ``base_layers`` frozen and no cell
-       added, moved, resized or removed, and the project's layout, scan and reset checks pass
-     - ``make signoff-restart OUTLINE=compact SIGNOFF_FLAGS=--record``, commit a8ceeb9
-     - As the compact base. Setup at SS +21.7 ps, on a path through the restart's new logic
+     - ``SIGNOFF PASS oberalp_tx_compact_restart: 31 passed`` under the release bars, with
+       ``base_layers`` frozen and no cell added, moved, resized or removed, and the project's layout,
+       scan and reset checks pass
+     - the same run
+     - Setup at SS +21.7 ps, on a path through the restart's new logic
 
 What differs from the full size is below; everything else in this document holds for both outlines.
 The supply straps run as in the full size, 14 for each rail from x = 2.052 to 235.71 um. The context
@@ -488,7 +491,7 @@ of four columns, which a chip sees only through the abstract's obstructions.
 
 The compact tree puts the register files' clock pins on leaves of their own, so its spread at the
 port registers is 10.1 ps at the worst corner (7.9 ps at SS), against 40.8 ps in the full size. The
-clock insertion that the compact timing views give is 196.2 to 226.3 ps for ``clk`` at SS and 117.9 to
+clock insertion that the compact timing views of release 1.4.1 give is 196.2 to 226.3 ps for ``clk`` at SS and 117.9 to
 138.9 ps at FF, and 41.5 to 48.8 ps and 26.5 to 30.8 ps for ``reg_clk``, all read from the views at
 the smallest input slew. A chip that balances its clock to the block takes these numbers for the
 compact outline.

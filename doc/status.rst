@@ -24,28 +24,38 @@ restart revision is the same metal-only ECO on the compact base.
    * - ``oberalp_tx``
      - base
      - full size, 263.25 by 175.5 um, from 48% starting utilization
-     - signed off, release 1.3
+     - signed off, release 1.3; the same layout in releases 1.4 and 1.4.1
    * - ``oberalp_tx_restart``
      - restart
      - full size
-     - signed off, release 1.3
+     - signed off, release 1.3; the same layout in releases 1.4 and 1.4.1
    * - ``oberalp_tx_compact``
      - base
      - compact, 237.762 by 158.49 um (37,683 um2, at most 37,800), from 60.1% starting utilization
-     - signed off by a whole run at a8ceeb9, not yet under the release bars
+     - signed off, releases 1.4 and 1.4.1
    * - ``oberalp_tx_compact_restart``
      - restart
      - compact
-     - signed off by a whole run at a8ceeb9, not yet under the release bars
+     - signed off, releases 1.4 and 1.4.1
 
 Release status
 --------------
 
-Release 1.3 is commit 5981ebb. Both its revisions are signed off under the sign-off command's
+Release 1.4.1 is commit c321cc3. All four configurations are signed off under the sign-off command's
 ``--release`` bars by one run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean worktree of that
-commit. The run rebuilt both layouts from synthesis and ended with ``SIGNOFF PASS oberalp_tx: 29
-passed`` and ``SIGNOFF PASS oberalp_tx_restart: 31 passed``, and the project's layout, scan and reset
-checks passed on both layouts (``runs/2026-12-22-release-1.3-signoff.rst``).
+commit, which rebuilt every layout from synthesis and ended with ``SIGNOFF PASS`` for ``oberalp_tx``
+(29 passed), ``oberalp_tx_restart`` (31), ``oberalp_tx_compact`` (29) and
+``oberalp_tx_compact_restart`` (31). The project's layout, scan and reset checks passed on all four
+layouts, and ``make handoff`` then wrote and read back the views of all four from the same build
+(``runs/2026-12-22-release-1.4.1-signoff.rst``). Release 1.4.1 differs from release 1.4 (a85d8b3) only
+in the hand-off checks and the documents; both release runs gave the same layouts and figures.
+
+The full-size layouts of releases 1.4 and 1.4.1 are release 1.3's: each final DEF and GDS of both
+full-size revisions has the checksum of a build of 5981ebb, byte for byte.
+
+Release 1.3 is commit 5981ebb. Both its revisions are signed off under the release bars by one run
+of ``make signoff SIGNOFF_FLAGS=--release`` from a clean worktree of that commit
+(``runs/2026-12-22-release-1.3-signoff.rst``).
 
 In release 1.3 the base carries spare cells sized from the restart (``runs/2026-12-21-spare-plan.rst``),
 and a setup repair at placement makes the placed design forecast the final setup
@@ -66,17 +76,16 @@ the ``record`` bar under ``--release`` (``runs/2026-12-21-release-1.2-release-ba
 The full-size layouts built with the flow set by outline equal release 1.3's byte for byte, the GDS
 with its dates set to zero as the flow now writes it (``runs/2026-12-22-full-size-unchanged.rst``).
 
-The compact outline's two revisions were built from synthesis at commit a8ceeb9 and each judged by one
-whole sign-off run with ``--record``: ``SIGNOFF PASS oberalp_tx_compact: 28 passed`` and ``SIGNOFF PASS
-oberalp_tx_compact_restart: 30 passed``, with the project's layout, scan and reset checks passing on
-both layouts (``runs/2026-12-22-compact-signoff.rst``). Release 1.4, one whole run of all four
-configurations under the release bars from a clean worktree, is still to be made.
+The compact outline's two revisions were first built from synthesis at commit a8ceeb9 and each judged
+by one whole sign-off run with ``--record`` (``runs/2026-12-22-compact-signoff.rst``), with the same
+layouts and figures as both release runs.
 
 Targets and results
 -------------------
 
-Every figure below comes from the release run at 5981ebb unless its row says otherwise
-(``runs/2026-12-22-release-1.3-signoff.rst``, which also compares them with release 1.2). Figures in
+Every full-size figure below comes from the release run at 5981ebb unless its row says otherwise
+(``runs/2026-12-22-release-1.3-signoff.rst``, which also compares them with release 1.2). The release
+runs at a85d8b3 and c321cc3 rebuilt the same layouts and gave the same sign-off figures. Figures in
 parentheses marked 1.2 are release 1.2's.
 
 There is one level, so flat timing across a hierarchy does not apply. The register files have typical
@@ -233,8 +242,9 @@ Restart revision
 Compact outline
 ~~~~~~~~~~~~~~~
 
-Every figure below comes from the whole sign-off runs of the two compact revisions at a8ceeb9
-(``runs/2026-12-22-compact-signoff.rst``) unless its row says otherwise. The limits are the full
+Every figure below comes from the release run at c321cc3 (``runs/2026-12-22-release-1.4.1-signoff.rst``)
+unless its row says otherwise. The release run at a85d8b3 and the whole sign-off runs at a8ceeb9
+(``runs/2026-12-22-compact-signoff.rst``) gave the same sign-off figures. The limits are the full
 size's but for the die area.
 
 .. list-table:: ``oberalp_tx_compact``
@@ -247,72 +257,74 @@ size's but for the die area.
    * - Coded throughput, first lane symbol
      - at least 318.75 Gb/s, at most 14 cycles
      - 318.78 Gb/s, 14 cycles
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Setup at SS, same corners and uncertainty as the full size
      - no negative slack, goal +25 ps at SS
      - all 48 slack items met. Func +34.0 ps at SS, +195.9 at TT, +250.4 at FF. Shift +672.2 at SS
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Placed setup at SS, before the clock tree
      - goal no worse than -44 ps
-     - +47.8 ps
-     - ``make placed-slack OUTLINE=compact``, a8ceeb9
+     - +42.0 ps, no failing end
+     - ``make placed-slack OUTLINE=compact`` on the release build, c321cc3
    * - Hold
      - no negative slack, goal +10 ps at FF
      - +12.3 ps at FF, +18.9 at TT, +35.7 at SS
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Power at the sustained workload, TT
      - goal no higher than 248.2 mW
      - 243.92 mW, of which clock network 8.93, registers 28.14, combinational logic 52.94, register
        files 153.91
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Die area, width 1.5 times the height
      - at most 37,800 um2
      - 37,682.9 um2, die 237.762 by 158.49 um (core 233.66 by 154.17 um)
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Starting and final utilization
      - 60% (59.5 to 60.5%) at the start, at most 68% final (layout check)
      - 60.11% and 62.4%
-     - floorplan and layout checks, a8ceeb9
+     - floorplan and layout checks on the release build, c321cc3
    * - Global routing
      - no gcell edge over capacity before detailed routing
-     - none, at each of its four passes
-     - flow, a8ceeb9
+     - none at the end of global routing, before detailed routing
+     - flow, c321cc3
    * - Cells
      - 110,000 planned
      - 113,479 after synthesis, 122,067 placed with 584 spares and 79 of their ties
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Cells that the layout steps add, spares aside, and hold buffers among them
      - goals at most 9,000 and 3,000
      - 7,925 and 2,048
-     - layout check, a8ceeb9
+     - layout check, c321cc3
    * - Spare cells
      - at least twice the restart's need of each kind in each region
-     - 584 of 15 kinds with 79 ties (16 buffers beside the distributor, against a need of 7)
-     - ``runs/2026-12-22-compact-restart.rst``, a8ceeb9
+     - 584 of 15 kinds with 79 ties; every kind in every region holds at least twice the need (16
+       buffers beside the distributor, against a need of 7)
+     - ``make restart-spare-need OUTLINE=compact`` and the ECO log on the release build, c321cc3
+       (``runs/2026-12-22-compact-restart.rst``)
    * - Clock tree, port registers
      - within 44.4 ps of the mean, goal at most 34.4 ps; clock-pin slew 60 ps at TT
      - port skew 7.9 ps at SS, 10.1 ps at FF; slew 34.4 ps; ``clk`` latency 240.1 ps at SS
-     - sign-off and layout check, a8ceeb9
+     - release run and layout check, c321cc3
    * - Scan chains
      - balanced within one flop, shift check
      - 16 chains of 1,146 to 1,147 flops, 18,339 scan flops. Shift and reset checks pass
-     - layout, scan and reset checks, a8ceeb9
+     - layout, scan and reset checks, c321cc3
    * - SLVT share, signals on M1 to M7
      - at most 35%, M7 at most
      - 3.8%, met
-     - layout and routing checks, a8ceeb9
+     - layout and routing checks, c321cc3
    * - Static IR drop per rail
      - at most 3%
      - 1.72% on VDD, 1.63% on VSS
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - DRC, LVS
      - clean
      - 0 violations, LVS passed (122,872 nets)
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Coverage, mutants
      - 90%; 85% and 70%
      - 98.6% and 97.7%; 30 of 30 and 18 of 20
-     - sign-off, a8ceeb9
+     - release run, c321cc3
 
 .. list-table:: ``oberalp_tx_compact_restart``
    :header-rows: 1
@@ -325,19 +337,19 @@ size's but for the die area.
      - 0 each
      - 0 each. 120 spares rewired (17 of them as repeaters), 5 base cells disconnected and tied, 212
        nets rerouted
-     - sign-off and ECO log, a8ceeb9
+     - release run and ECO log, c321cc3
    * - Frozen base layers, ports, pins, pin order, outline and clock tree
      - unchanged
      - unchanged (0 changes in each)
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Equivalence with the patched RTL
      - proved
      - proved, 18,331 register next states (and by the equivalence step)
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Fresh codeword's first lane word after the restart's access
      - at most 18 cycles
      - 17 cycles
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Lane traces with no restart written, against the first verified release
      - identical
      - 2,221 cycles equal
@@ -345,15 +357,15 @@ size's but for the die area.
    * - Setup and hold
      - no negative slack
      - all 48 slack items met. Func +21.7 ps at SS. Shift +568.5 at SS. Hold +12.3 ps at FF
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - Power, static IR drop
      - 248.2 mW goal of the base; at most 3%
      - 243.93 mW; 1.72% on VDD, 1.63% on VSS
-     - sign-off, a8ceeb9
+     - release run, c321cc3
    * - DRC, LVS, faults
      - clean, each planted fault caught
      - 0 violations, LVS passed (122,981 nets), 3 of 3 faults caught
-     - sign-off, a8ceeb9
+     - release run, c321cc3
 
 Closed
 ------
@@ -378,6 +390,11 @@ The following are closed:
   faults
 - the hand-off views and integration notes
 - release 1.3, signed off under the release bars by one whole run at its commit
+- releases 1.4 (a85d8b3) and 1.4.1 (c321cc3), each with all four configurations signed off under the
+  release bars by one whole run from a clean worktree, and the full-size final DEF and GDS equal to
+  release 1.3's byte for byte
+- the hand-off views of all four configurations, written and read back from the build of release
+  1.4.1, with a check that the fast timing view carries the fast corner's delays
 - one flow for two outlines, with each outline's settings in ``flow/outline/``, the full-size layouts
   unchanged byte for byte
 - the compact outline's floorplan with its two reviews (rows C1 to C11 and D1 to D11), and both
@@ -389,9 +406,11 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 Open
 ----
 
-- Release 1.4 is not yet made: one whole run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  worktree, judging all four configurations under the release bars. The compact revisions have been
-  judged by whole runs without those bars.
+- The compact base's placed setup at SS reads +42.0 ps on release 1.4.1's build, where the compact
+  sign-off record at a8ceeb9 quotes +47.8 ps for the same layout flow. The difference was not traced;
+  both meet the goal of -44 ps at worst by far.
+- Release 1.4.1's full-size layouts were compared with the checksums that release 1.4's run recorded
+  for its build of 5981ebb. 5981ebb was not built again for release 1.4.1.
 - The compact restart revision keeps +21.7 ps of setup at SS, 12.3 ps less than its base, on a path
   through a weak copy of ``pair_mode`` and a grid spare that the ECO takes as a repeater.
 - The full size's global routes end with 17 gcell edges one track over the reserved capacity, which

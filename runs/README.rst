@@ -398,3 +398,26 @@ compares later runs with.
      - cells added, moved, resized and removed 0; 120 spares (17 repeaters); 212 nets rerouted;
        243.93 mW
      - ``2026-12-22-compact-signoff.rst``, ``2026-12-22-compact-restart.rst``
+   * - Release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` from a clean worktree, all four
+       configurations
+     - c9e58b0 (with ``eco/restart-rtl.patch`` for the restart revisions), a85d8b3
+     - sign-off under the release bars, four SIGNOFF PASS
+     - full +34.3 and +34.1, compact +34.0 and +21.7
+     - 0
+     - +10.9, +10.9, +12.3, +12.3
+     - compact 0
+     - 0
+     - full-size DEF and GDS equal to a build of 5981ebb; compact 7,925 added, 2,048 hold buffers;
+       4 hours 11 minutes, 22.2 GB
+     - ``2026-12-22-release-1.4-signoff.rst``
+   * - Release 1.4.1, the same from a clean worktree of its commit, then ``make handoff``
+     - as release 1.4, c321cc3
+     - sign-off under the release bars, four SIGNOFF PASS; hand-off views of all four read back
+     - full +34.3 and +34.1, compact +34.0 and +21.7
+     - 0
+     - +10.9, +10.9, +12.3, +12.3
+     - compact 0
+     - 0
+     - the same figures as release 1.4; full-size DEF and GDS checksums equal to release 1.3's; 4 hours
+       34 minutes, 21.9 GB
+     - ``2026-12-22-release-1.4.1-signoff.rst``

@@ -162,4 +162,6 @@ whose steps ran after theirs in each folder, is the one recorded.
 CI
 --
 
-``.ci/run`` on a clean clone of c321cc3 with an empty HOME: CI_RESULT.
+``.ci/run`` on a clean clone of c321cc3 with an empty HOME, after the release run: ``9 passed, 0
+failed, 954 s`` (15 minutes 54 seconds), the compact outline's placement, floorplan and scan check and
+early sign-off included.

@@ -88,7 +88,7 @@ Restart revision
 The target ran from a clean worktree of fc24802. It rebuilt the base to GDS, ran the ECO on the
 base's final database (the same 73 cells added and 6 removed), proved the ECO netlist equal to the
 resynthesized patched RTL with the equivalence step (both steps proved), and ran the whole
-sign-off at ``patience = 8``. It was stopped after 2 hours 57 minutes, while its faults check was building the planted faults, because the session's time ran out, so it has no verdict line. Its check lines up to then:
+sign-off at ``patience = 8``. It was stopped after 2 hours 57 minutes, while its faults check was building the planted faults, because the time set aside for the run ran out, so it has no verdict line. Its check lines up to then:
 
 ::
 

@@ -213,6 +213,6 @@ found 2,221 cycles of lane words equal to the first verified release, and ``.ci/
 clone of 534dfe4 with an empty HOME: 7 passed, 0 failed, 856 s.
 
 Not run: the sign-off command's ``--release`` bars at this commit. The run took 2 hours 58 minutes,
-within the five hours that a session allows for it, so no ``patience`` or other change was needed to
+within the five hours allowed for it, so no ``patience`` or other change was needed to
 make it fit.
 

@@ -42,11 +42,14 @@ module transcoder
   localparam int NEW_BITS = 2 * BLOCK_BITS;
 
   // Four 66-bit blocks to one 257-bit block. Bit 1 + j flags block j as data, and the first control block
-  // loses the low nibble of its type. Payload bit k then lands on bit 5 + k while no control block comes
-  // before or in its own block, and on bit 1 + k otherwise, so each bit is a two-way choice.
+  // loses the high nibble of its type, bits 7 to 4, and keeps bits 3 to 0, which are sent first and
+  // identify the type (IEEE 802.3 clause 91, 64B/66B to 256B/257B transcoder). Payload bit k then lands
+  // on bit 5 + k up to the kept nibble of the first control block, and on bit 1 + k after it, so each
+  // bit is a two-way choice.
   function automatic logic [BLOCK_BITS-1:0] transcode(input logic [3:0] control, input logic [255:0] payload);
     logic [BLOCK_BITS-1:0] block;
     logic [2:0]            early;
+    logic [3:0]            first;
     logic                  data;
     logic                  data_so_far;
     data = control == 4'b0000;
@@ -55,10 +58,13 @@ module transcoder
       data_so_far = data_so_far && !control[group];
       early[group] = !data && data_so_far;
     end
+    first[0] = control[0];
+    for (int group = 1; group < 4; group++)
+      first[group] = control[group] && early[group - 1];
     block[0] = data;
     block[4:1] = data ? payload[3:0] : ~control;
     for (int k = 0; k < 252; k++)
-      block[5 + k] = (k < 192 && early[k / 64]) ? payload[k] : payload[k + 4];
+      block[5 + k] = ((k < 192 && early[k / 64]) || (k % 64 < 4 && first[k / 64])) ? payload[k] : payload[k + 4];
     return block;
   endfunction
 

@@ -476,7 +476,7 @@ module frame_stage #(
       first_free = 4'd3;
     else if (ends || dry)
       first_free = current_data + ((end_kind == KIND_TERMINATE && end_last >= 3'd4) ? 4'd2 : 4'd3);
-    else if (!now_started)
+    else if (!now_started || now_discarding)
       first_free = 4'(now_gap);
     else
       first_free = 4'd15;

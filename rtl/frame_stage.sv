@@ -37,6 +37,7 @@ module frame_stage #(
   input  logic [5:0][2:0]   open_due,
   input  logic [5:0][2:0]   open_phase,
   input  logic [5:0]        open_late,
+  input  logic [5:0]        start_ready,
   output logic              abandon_valid,
   output logic [2:0]        abandon_port,
 
@@ -110,14 +111,20 @@ module frame_stage #(
   // data blocks there, and the next n slots take C(n) more (marker slots take fewer, which only
   // helps). Reads give at most five ring blocks a grant, so with X blocks of the frame at hand now,
   // n grants later at most X + 5n are at hand: D <= X + min over n of (5n - C(n)).
-  // The sender delivers a frame's beats back to back, one a cycle, and grants of one port are at
-  // least a cycle apart. With K beats of the frame accepted by this grant, grant n finds K + n beats
-  // or more, 5K + 5n blocks, while X <= 5K since no more than K beats can have arrived. The beats
-  // thus keep ahead of the reads, and the read bound is the only one for a frame still arriving,
-  // whatever the calendar's grant delay. A sender that waits for a credit in mid-frame does so with a
-  // full ring, which serves the reads as well. At 32 symbols a frame on an empty ring with its first beat
-  // alone (X = 5) starts at position 2 of a slot of eight blocks, at position 1 of slots 3, 7 and 11,
-  // and at position 0 of the other slots of four.
+  // The sender delivers a frame's beats back to back, one a cycle, until the frame first waits for a
+  // credit, and grants of one port are at least a cycle apart. With K beats of the frame accepted by
+  // this grant, grant n finds K + n beats or more, 5K + 5n blocks, while X <= 5K since no more than K
+  // beats can have arrived. The beats thus keep ahead of the reads, and the read bound is the only one
+  // for a frame still arriving, whatever the calendar's grant delay. Such a frame starts only when
+  // ingress finds the port ready: its ring and the sender's credits hold four fifths of the allowance,
+  // so the sender holds the credits that fill the ring back to back, and when the frame waits for a
+  // credit the ring holds nearly that much. Credits then come back as the line takes blocks, and the
+  // 64 cycles that a later beat may follow its credit (interface, Egress bus) take at most 45 blocks
+  // of a 50GbE ring and 89 of a 100GbE ring. Below four fifths the allowance is still coming back, one
+  // credit a cycle over the ports in turn, which can be slower than a 100GbE port's two lanes take
+  // blocks, so the frame waits until it is whole or the port is ready. At 32 symbols a frame on an
+  // empty ring with its first beat alone (X = 5) starts at position 2 of a slot of eight blocks, at
+  // position 1 of slots 3, 7 and 11, and at position 0 of the other slots of four.
   // A queued frame, whose length is known, counts only the reads up to its last block, and its last
   // block is kept out of the start slot so that the frame ends in a later slot. The start block goes
   // at the first free position that meets the bounds, and the frame waits for a later slot where none
@@ -324,6 +331,7 @@ module frame_stage #(
   logic [7:0]      step_next_total;
   logic [2:0]      step_next_last;
   logic            step_next_error;
+  logic            step_ready;
   logic [8:0][3:0] step_start_at;
   logic [8:0]      step_start_fits;
   logic [8:0][3:0] step_start_held;
@@ -397,6 +405,7 @@ module frame_stage #(
     step_next_total <= head_blocks;
     step_next_last <= next_last;
     step_next_error <= queue_waiting[port] ? head_error : beat_error;
+    step_ready <= start_ready[port];
     step_start_at <= start_at;
     step_start_fits <= start_fits;
     step_start_held <= start_held;
@@ -484,7 +493,7 @@ module frame_stage #(
 
     // Start of the next frame, at the earliest position the start rule allows
     may_start = step_active && step_next_exists && !dry && !now_discarding && (!now_started || ends) &&
-                !continued && first_free < count;
+                !continued && first_free < count && (step_next_queued || step_next_closes || step_ready);
     at_hand = obtainable - current_consumed;
     start_here = may_start && step_start_fits[at_hand];
     start_position = 4'd8;

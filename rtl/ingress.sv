@@ -3,6 +3,8 @@
 // which writes it into the port's ring, and to the frame stage, which may take it straight from there.
 // The FCS is folded a whole beat per cycle and finished over the two cycles after the last beat, and a
 // credit is returned whenever a port's free ring space covers one more credit than the sender holds.
+// A port whose ring and sender's credits together hold four fifths of its allowance is ready for the
+// frame stage to start a frame that is still arriving.
 module ingress #(
   parameter int QUEUE_DEPTH = 16
 ) (
@@ -47,7 +49,8 @@ module ingress #(
   output logic [5:0]        open_frame,
   output logic [5:0][2:0]   open_due,
   output logic [5:0][2:0]   open_phase,
-  output logic [5:0]        open_late
+  output logic [5:0]        open_late,
+  output logic [5:0]        start_ready
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'hEDB8_8320;
@@ -405,6 +408,17 @@ module ingress #(
   always_comb begin
     for (int index = 0; index < 6; index++)
       credit_idle[index] = !port_enable[index] && !(egress_credit_valid && egress_credit_port == 3'(index));
+  end
+
+  // Start readiness: ring blocks and the sender's credits cover four fifths of the allowance, 84 of 105
+  // blocks for 50GbE and 168 of 210 for 100GbE. Below that the credits are still coming back, one a
+  // cycle over the ports in turn, and may come more slowly than a 100GbE port's two lanes take blocks.
+  always_ff @(posedge clk) begin
+    if (reset)
+      start_ready <= '0;
+    else
+      for (int index = 0; index < 6; index++)
+        start_ready[index] <= port_active[index] && committed[index] >= (hundred[index] ? 9'd168 : 9'd84);
   end
 
   // Credits plus occupancy stay within the ring

@@ -145,6 +145,7 @@ module oberalp_tx
   logic [5:0][2:0] open_due;
   logic [5:0][2:0] open_phase;
   logic [5:0]      open_late;
+  logic [5:0]      start_ready;
   logic            read_valid;
   logic [2:0]      read_port;
   logic [2:0]      read_bank;
@@ -202,7 +203,8 @@ module oberalp_tx
     .open_frame          (open_frame),
     .open_due            (open_due),
     .open_phase          (open_phase),
-    .open_late           (open_late)
+    .open_late           (open_late),
+    .start_ready         (start_ready)
   );
 
   staging_buffer u_staging_buffer (
@@ -311,6 +313,7 @@ module oberalp_tx
     .open_due           (open_due),
     .open_phase         (open_phase),
     .open_late          (open_late),
+    .start_ready        (start_ready),
     .abandon_valid      (abandon_valid),
     .abandon_port       (abandon_port),
     .read_valid         (read_valid),

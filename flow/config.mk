@@ -94,6 +94,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 12
 export SLEW_MARGIN        = 10
 
+# The flow hands the two margins to its own repair steps only, so the repair after detailed routing
+# takes the same values from these.
+export ROUTED_SETUP_MARGIN := $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN  := $(HOLD_SLACK_MARGIN)
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 # Repair after detailed routing is the router's own step (POST_DETAIL_ROUTE_TCL, tools/tools.mk).

@@ -25,16 +25,16 @@ export OUTLINE_LOOP_PADDING = 2
 export OUTLINE_SPARE_COUNTS = 
 
 # Clock tree
-# The register files' clock pins are hung on the tree after it is built, as in release 1.3.
-export OUTLINE_MACRO_CLOCKS = after_tree
+# The register files' clock pins stay on the clock net, so that the tree builder balances them with
+# the registers.
+export OUTLINE_MACRO_CLOCKS = in_tree
 
 # Routing
-# The full-size base is kept as released: its global routes end with 17 gcell edges one track over
-# the reserved capacity, which detailed routing closes, so no overflow stop is set here.
+# Detailed routing starts only from global routes with no gcell edge over capacity.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_overflow.tcl
 
 # Layout check
 # Utilization after the layout steps, and the clock's spread at the port registers in ps, against
-# the mean as sign-off counts it. The full-size base keeps release 1.3's tree, whose spread comes
-# within 4 ps of the limit of 44.4 ps.
+# the mean as sign-off counts it, with 10 ps of margin on sign-off's limit of 44.4 ps.
 export OUTLINE_FINAL_UTILIZATION = 0.62
-export OUTLINE_PORT_SKEW         = 44.4
+export OUTLINE_PORT_SKEW         = 34.4

@@ -9,6 +9,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 
 # Repair
-# The flow clears SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN before this step, so their values are
-# repeated here.
-repair_routed_timing -setup_margin 0 -hold_margin 10 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# The flow's margins, which it does not pass to this step itself (ROUTED_SETUP_MARGIN and
+# ROUTED_HOLD_MARGIN in flow/config.mk)
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]

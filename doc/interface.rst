@@ -339,7 +339,7 @@ credit, counter or ``STATUS`` bit. The cycles from the write to the lanes are gi
 (Restart revision).
 
 With no restart written, every output of the restart revision is identical, cycle for cycle, to that of
-the first verified release under the same inputs.
+release 1.5 under the same inputs.
 
 What a restart does depends on whether the port is running (``STATUS`` bit n) in the access cycle. A
 port that is enabled and armed counts as running, and one that is enabled but not yet armed counts as

@@ -80,8 +80,9 @@ Transcoding
 
 Four consecutive 66-bit blocks form one 257-bit transcoded block. If all four are data blocks, bit 0 is 1
 and bits 1 to 256 are the four payloads in order. Otherwise bit 0 is 0, bit 1+j is 1 when block j is a
-data block, and then the four payloads follow in order, with the low four bits of the first control
-block's type removed (the high nibble identifies the type).
+data block, and then the four payloads follow in order, with bits 7 to 4 of the first control block's
+type removed. Bits 3 to 0 of that type are kept and sent first, and they identify the type (0xE for an
+idle block, 0x8 for a start block). Every later control block keeps its whole type.
 
 Scrambler
 ~~~~~~~~~
@@ -496,16 +497,17 @@ Latency
 -------
 
 Latency is counted from the edge that accepts a frame's first beat to the edge that presents the lane
-word holding the first payload bit of its start block (the first bit of its block type), on a port whose
-ring is empty. Slots that carry marker bits are not counted as slot indexes of the codeword for
-``first_symbol_cycles``, since a marker group is contention by this reading. We read "without
-contention" as the frame being in time for its port's next slot that can take a new block, that is a
-slot not taken by another frame, a marker group or the codeword's parity. The testbench offers the frame
-at each cycle of one slot period, takes the least latency, and reports the largest such value over
-frames at every slot index of the codeword (``first_symbol_cycles``, held to 14). It also reports the
-largest latency over all offer cycles (``first_symbol_worst_cycles``), which includes frames that just
-miss a slot, wait through slot 16 or meet a marker group. That figure is bounded by one slot period,
-the wait through the slot without new blocks and, in a marker codeword, the marker group's slots.
+word holding the first payload bit of its start block, on a port whose ring is empty. That bit is bit 0
+of the block type, which the transcoder keeps and sends. Slots that carry marker bits are not counted as
+slot indexes of the codeword for ``first_symbol_cycles``, since a marker group is contention by this
+reading. We read "without contention" as the frame being in time for its port's next slot that can take a
+new block, that is a slot not taken by another frame, a marker group or the codeword's parity. The
+testbench offers the frame at each cycle of one slot period, takes the least latency, and reports the
+largest such value over frames at every slot index of the codeword (``first_symbol_cycles``, held to 14).
+It also reports the largest latency over all offer cycles (``first_symbol_worst_cycles``), which includes
+frames that just miss a slot, wait through slot 16 or meet a marker group. That figure is bounded by one
+slot period, the wait through the slot without new blocks and, in a marker codeword, the marker group's
+slots.
 
 .. list-table:: Latency budget at the worst slot index (slot 13, residue 209 bits)
    :header-rows: 1
@@ -815,7 +817,7 @@ the even port. The port map changes only while the group is idle, and the group 
 again.
 
 Without a restart every added term is 0, so every flop takes the base's value in every cycle. The lane
-traces then equal those of the first verified release.
+traces then equal those of release 1.5, the reference of the lane-trace comparison.
 
 Construction
 ~~~~~~~~~~~~

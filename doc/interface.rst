@@ -183,11 +183,15 @@ low while the core is in reset and high otherwise, so a sender that keeps to its
 The beats of one port form whole frames: a beat with ``egress_sop``, then beats without either flag, then
 a beat with ``egress_eop`` (a frame of one beat cannot occur, since frames are 60 to 1518 bytes). Every
 beat but the last holds 40 bytes. The last holds 40 minus ``egress_empty`` bytes. ``egress_error`` is read
-with ``egress_eop`` only. The beats of a frame are presented back to back while the sender holds credits
-for the port: beat k (the first is beat 0) must be accepted no later than k cycles after the first, not
-counting cycles in which the sender has no credit for the port. Frames of different ports may be interleaved in
-any order. A frame that runs short of data because a beat came later is ended with an error block, and
-the rest of it is discarded.
+with ``egress_eop`` only.
+
+The sender presents the beats of a frame back to back until the frame first waits for a credit: beat k
+(the first is beat 0) must be accepted no later than k cycles after the first. A frame waits while the
+sender holds no credit for its port and has beats of the frame still to send. During that time the
+sender may send beats of other ports, first beats of other frames included. Once a frame has waited,
+each of its later beats must be accepted no later than 64 cycles after the edge at which the block
+counted the credit that the beat spends, credits being spent oldest first. A frame whose sender breaks
+this rule may run short of data. It is then ended with an error block, and the rest of it is discarded.
 
 A beat for a port that is disabled, or unused in the port map, is accepted and dropped, and counted in
 ``DROPPED_BEATS``.

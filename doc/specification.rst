@@ -67,7 +67,8 @@ the FCS (CRC-32 of IEEE 802.3 clause 3, sent least significant byte first) and c
   to 7 data bytes, then the k last bytes, the rest zero;
 - then the gap: one idle block (block type 0x1E, the rest zero) when the terminate block has four or
   more idle positions (k at most 3), two idle blocks otherwise. The gap is therefore at least 12 idle
-  characters, and it is exactly this long whenever the next frame is waiting.
+  characters, and it is exactly this long whenever the next frame is waiting, except after a frame that
+  ran dry (Frame stage).
 
 Between frames, and whenever nothing is waiting, the port sends idle blocks. A frame marked with
 ``egress_error``, and a frame cut by a disable, a credit overrun or by running dry, ends with an error
@@ -393,17 +394,41 @@ takes. Only counts are decided there, so the ring read for the slot fetches exac
 and the frame stage assembles the contents two cycles later from the holdover (up to eight blocks read
 earlier and not yet sent) and the new ring blocks.
 
-Within a frame the sender presents the beats back to back while it holds credits for the port: beat k
-of a frame (the first is beat 0) is accepted no later than k cycles after the first, not counting cycles
-in which the sender has no credit for the port, and ports interleave only between frames. A frame
-longer than the port's credits (840 bytes at 50GbE) waits for credits in mid-frame, which is safe
-because the ring then holds more than the line can take before the next credit returns. The rule lets a
-frame start on its first beat, which the latency target needs. The start block is placed at the first position in its slot after which no
-later slot can run short, given five ring blocks a read and beats that arrive no later than that
-rule allows. With one beat a cycle the beats stay ahead of the reads whatever the grant pattern, so the
-position depends on the slot index and the blocks at hand alone: with only the first beat at hand it is
-2 in slots 0, 4, 8 and 12, 1 in slots 3, 7 and 11, and 0 elsewhere, at both speeds. A frame that still runs short of data, because the sender broke the rule, is ended with
-an error block in place of the missing block, and the rest of its beats are discarded as they arrive.
+Within a frame the sender keeps to the beat rule of the interface (Egress bus). The beats come back to
+back, one a cycle, until the frame first waits for a credit, and after that each beat follows the credit
+it spends by at most 64 cycles, while the sender serves other ports. The bus needs that freedom. A 50GbE
+ring holds 105 blocks (21 credits, 840 bytes), so a 1518-byte frame of 38 beats waits for 17 more
+credits, and these come back at the line's rate, one in about 7.2 cycles. Six 50GbE ports need a
+1518-byte frame each every 277 cycles, 228 beats of the bus's 277 (about 82%), and only a sender that
+interleaves ports while frames wait can give that. A frame that kept the bus while it waited would hold
+it for about 140 cycles.
+
+The start block is placed at the first position in its slot after which no later slot can run short,
+given five ring blocks a read and beats that arrive back to back. With one beat a cycle the beats stay
+ahead of the reads whatever the grant pattern, so the position depends on the slot index and the blocks
+at hand alone. With only the first beat at hand it is 2 in slots 0, 4, 8 and 12, 1 in slots 3, 7 and 11,
+and 0 elsewhere, at both speeds. A frame can therefore start on its first beat once its port is ready,
+which the latency target needs.
+
+A frame that is still arriving starts only when its port is ready, that is when the port's ring blocks
+and the sender's credits by the block's count, five blocks each, hold at least four fifths of the
+allowance (84 of 105 blocks at 50GbE, 168 of 210 at 100GbE). A whole frame, whose last beat has been
+accepted, starts without that condition. Below four fifths the allowance is still coming back, one
+credit per cycle for the whole group with the ports in turn. After an enable of five ports in one write a
+100GbE port sees one credit in five cycles, while its two lanes take about 7.4 blocks in five cycles
+(five blocks a slot, a slot every 3.39 cycles), so a frame started on those first credits would run
+short. Once the port is ready, the sender holds the credits that fill the ring back to back, so a frame
+waits for a credit only with a nearly full ring. In the 64 cycles that a later beat may follow its
+credit, a 50GbE lane takes about 45 blocks (0.694 a cycle at 1.125 GHz) and a 100GbE port about 89
+(1.389 a cycle). Slots come in whole blocks, and the calendar's window lets a grant come up to about two
+words early, so in 64 cycles a 50GbE port is granted at most ten slots (52 blocks) and a 100GbE port at
+most twenty (96 blocks), about half of its ring. The frame therefore cannot run short while the sender
+keeps to the rule.
+
+A frame that still runs short of data, because the sender broke the rule, is ended with an error block
+in place of the missing block, and the rest of its beats are discarded as they arrive. The next frame
+then starts no earlier than the port's second slot after the one that holds the error block, and later
+while blocks of the dry frame are still dropped from the ring.
 
 The last data of a frame is the last ring block, with the FCS bytes appended from the frame queue:
 the frame's final bytes fill a data block if there are eight or more, and the rest go into the

@@ -179,6 +179,8 @@ Egress bus
 A beat is accepted on a rising ``clk`` edge where ``egress_valid`` and ``egress_ready`` are both high. A
 sender that raises ``egress_valid`` holds the beat unchanged until it is accepted. ``egress_ready`` is
 low while the core is in reset and high otherwise, so a sender that keeps to its credits never waits.
+When ``rst_n`` falls, ``egress_ready`` falls at once, and at the next ``clk`` edge
+``egress_credit_valid`` and ``lane_valid`` fall and ``lane_data`` goes to zero.
 
 The beats of one port form whole frames: a beat with ``egress_sop``, then beats without either flag, then
 a beat with ``egress_eop`` (a frame of one beat cannot occur, since frames are 60 to 1518 bytes). Every
@@ -203,10 +205,12 @@ The sender must hold a credit for each beat that it sends to a port. Credits are
 at most, by ``egress_credit_valid`` with the port in ``egress_credit_port``. Enabling a port returns its
 whole allowance once: 21 credits for a 50GbE port and 42 for a 100GbE port. After that a credit is
 returned whenever the port's free ring space, counted in five-block units, exceeds the credits that the
-sender holds. No credit is returned for a disabled port.
-A beat that arrives for a port whose sender holds no credit, by the block's count, is dropped and
-counted in ``DROPPED_BEATS``. The rest of its frame is discarded, and if the frame has started on the
-line it is ended with an error block.
+sender holds. No credit is returned for a disabled port. The block counts a credit from the edge that
+raises ``egress_credit_valid``, so a beat accepted at that edge can use it.
+
+A beat that arrives for a port whose sender holds no credit, by the block's count, is dropped and counted
+in ``DROPPED_BEATS``. The rest of its frame is discarded, and if the frame has started on the line it is
+ended with an error block. Each discarded beat uses a credit.
 
 To disable and enable a port again, the sender stops sending to it, the port is disabled, the sender
 waits until ``STATUS.credit_idle`` shows the port with no credit return pending, zeroes its own count, and
@@ -233,7 +237,8 @@ The register port runs a four-phase handshake on ``reg_clk``. The requester sets
 lowers ``reg_req``, and the block lowers ``reg_ack``. The next request may start once ``reg_ack`` is low.
 The access is made in the core domain, so ``reg_ack`` rises within 16 ``reg_clk`` cycles of ``reg_req``
 while the core runs, and not before the core is out of reset. ``reg_rdata`` holds the word read while
-``reg_ack`` is high after a read, and is zero at every other time.
+``reg_ack`` is high after a read, and is zero at every other time. When ``reg_rst_n`` falls, ``reg_ack``
+falls and ``reg_rdata`` goes to zero at the next ``reg_clk`` edge.
 
 A requester reset with ``reg_rst_n`` must drop ``reg_req`` while ``reg_rst_n`` is low. A request still
 high when ``reg_rst_n`` ends is passed on as a new request, so its write is made again.
@@ -258,12 +263,12 @@ Registers
      - ``PORT_MAP``
      - read, write
      - 0
-     - Bit k set: lane pair k runs one 100GbE port; clear: two 50GbE ports
+     - Bits 2 to 0: bit k set, lane pair k runs one 100GbE port; clear, two 50GbE ports
    * - 0x08
      - ``PORT_ENABLE``
      - read, write
      - 0
-     - Bit n enables port n; the bit of an unused port has no effect
+     - Bits 5 to 0: bit n enables port n; the bit of an unused port has no effect
    * - 0x0C
      - ``MARKER_SPACING``
      - read, write
@@ -288,13 +293,13 @@ Registers
      - ``ERRORED_FRAMES``
      - read, write clears
      - 0
-     - Bits 15 to 0: frames sent with an error block, saturating
+     - Bits 15 to 0: frames ended with an error block, counted when the block is made, saturating
 
-Other addresses read as zero and ignore writes. A port is running from the moment its lanes are
-armed to start until they stop. ``DROPPED_BEATS`` counts each beat refused for a disabled or unused
-port or for want of a credit, and not the discarded rest of a frame cut that way. Its credit idle
-bit is set when it is disabled and no credit return for it is pending. The group is idle when every port
-is disabled and every lane has stopped.
+Other addresses, and bits that the table does not name, read 0 and ignore writes. A port is running from
+the moment its lanes are armed to start until they stop. ``DROPPED_BEATS`` counts each beat refused for a
+disabled or unused port or for want of a credit, and not the discarded rest of a frame cut that way. Its
+credit idle bit is set when it is disabled and no credit return for it is pending. The group is idle when
+every port is disabled and every lane has stopped.
 
 Requests that meet
 ------------------
@@ -310,13 +315,16 @@ Requests that meet
      - Takes effect for each port at its next grant. A disable drops the beats accepted from the
        cycle after the write's access cycle
    * - A beat accepted in the access cycle of a disable of its port
-     - Sent, since ``port_enable`` is loaded at the edge that ends the access cycle. A beat in the next
-       cycle is dropped and counted
+     - Taken and not counted in ``DROPPED_BEATS``, since ``port_enable`` is loaded at the edge that ends
+       the access cycle. The disable then empties it from the ring with its frame, except for the blocks
+       that a slot decided in the access cycle takes straight from ingress. A beat in the next cycle is
+       dropped and counted
    * - A credit returned in the cycle a beat of the same port is accepted
      - Both count; the order is free
    * - ``MARKER_SPACING`` written during traffic
-     - Each port's next marker group comes the new number of codewords after its last one, or at the
-       old spacing if that decision was already taken
+     - Each port's next marker group comes the new number of codewords after its last marker codeword,
+       or at the old spacing if that decision was already taken. If that number has already passed, the
+       next codeword whose marker flag is not yet decided carries the group
    * - ``STATUS`` sticky bit cleared in the cycle its event recurs
      - The bit stays set
    * - A counter cleared in the cycle it counts

@@ -102,7 +102,8 @@ Alignment markers
 A marker group takes the place of the first transcoded blocks of a marker codeword: one block (257 bits,
 four markers and one pad bit) for a 50GbE port, five blocks (1285 bits, twenty markers and five pad bits)
 for a 100GbE port. Marker j is the 64-bit word M0, M1, M2, 0x00, not M0, not M1, not M2, 0xFF (byte 0
-first), with M0 to M2 from the table below. Pad bits are zero. The group is the same on every port of
+first), with M0 to M2 from the table below. A 50GbE port sends markers 0 to 3 and a 100GbE port markers 0
+to 19, in order. The pad bits follow the last marker and are zero. The group is the same on every port of
 the same speed.
 
 .. list-table:: Marker codes
@@ -154,8 +155,8 @@ the same speed.
      - C0 F0 E5
 
 Each port counts its codewords. Codeword 0 after the port starts is a marker codeword, and then every
-codeword whose count is a multiple of the marker spacing (register ``MARKER_SPACING``, 4096 codewords
-after reset, down to one for test). The marker flag of a codeword is known a codeword ahead.
+codeword that comes ``MARKER_SPACING`` codewords after the last marker codeword (4096 after reset, down
+to one for test). The marker flag of a codeword is decided at slot 0 of the codeword before it.
 
 Codeword and encoding
 ~~~~~~~~~~~~~~~~~~~~~
@@ -437,16 +438,18 @@ terminate block.
 Slot calendar
 -------------
 
-Each lane has a pacer that ticks 425 times in every 576 cycles. Lane n's pacer starts at 96n after
-reset (tick when the phase plus 425 reaches 576, then the phase wraps), so the six lanes' ticks are
-staggered by 96 cycles and no two lanes run dry in the same cycle. The pacers run from reset whether or
-not their lanes send. The odd lane of a 100GbE pair ticks with the even lane's pacer.
+Each lane has a pacer that ticks 425 times in every 576 cycles. Its phase grows by 425 a cycle, and it
+ticks when the phase plus 425 reaches 576, where the phase wraps. In the first cycle out of reset lane
+n's phase is 96n, so the six lanes' ticks are staggered by 96 cycles and no two lanes run dry in the same
+cycle. The pacers run from reset whether or not their lanes send. The odd lane of a 100GbE pair ticks
+with the even lane's pacer.
 
 A lane sends one word at each tick once its port has started. Each lane counts its pacer's ticks from
-reset as lane 0 counts them 96n cycles later, so that the count keeps the stagger. A port starts at the
-first tick whose count is a multiple of five after its first slot's data is in its lane FIFO, so that
-every slot of a 50GbE lane (five words) and every second slot of a 100GbE lane (two and a half words a
-slot) begins at a word count that is a multiple of five, however the ports were enabled.
+reset as lane 0 counts them 96n cycles later, so that the count keeps the stagger. Lane 0's first tick,
+in the second cycle out of reset, has count 0. A port starts at the first tick whose count is a multiple
+of five after its first slot's data is in its lane FIFO, so that every slot of a 50GbE lane (five words)
+and every second slot of a 100GbE lane (two and a half words a slot) begins at a word count that is a
+multiple of five, however the ports were enabled.
 
 The calendar tracks for each running port how many words its lanes hold or have in flight, and each
 cycle grants the port that will run out first among those within their grant window. The window is
@@ -458,12 +461,12 @@ Enables, disables and the port map
 
 Enabling a port returns its credits once, and the port starts a fresh codeword at slot 0 if the whole
 group was idle, or resumes its stored codeword at its next slot otherwise. Disabling a port stops its
-grants, empties its ring and frame queue, clears its holdover and CRC remainder, and drops its beats
-from then on (they are counted). Slots already granted drain to the lanes, which then stop with
-``lane_valid`` low. A 100GbE lane that stops with half a word left keeps it in its FIFO until the port
-resumes, and drops it if the group goes idle. A frame that the disable cut is ended with an error block before the port's next
-frame, when the port is enabled again. Credits already owed are not returned after the disable, and the
-status register shows when the port has no credit return pending.
+grants, empties its ring and frame queue, clears its holdover and CRC remainder, and drops its beats from
+then on (they are counted). Slots already granted drain to the lanes, which then stop with ``lane_valid``
+low. A 100GbE lane that stops with half a word left keeps it in its FIFO until the port resumes, and
+drops it if the group goes idle. A frame that the disable cut is ended with an error block before the
+port's next frame, when the port is enabled again before the group goes idle. Credits already owed are
+not returned after the disable, and the status register shows when the port has no credit return pending.
 
 ``port_enable`` is loaded at the edge that ends the access cycle of the ``PORT_ENABLE`` write. A port
 in state IDLE with its enable set is armed at the next start tick of its lane (a tick at word count 0),

@@ -316,7 +316,7 @@ module back_tb;
       first++;
     position = 5;
     for (int i = 0; i < 256; i++) begin
-      if (i / 64 != first || i % 64 >= 4) begin
+      if (i / 64 != first || i % 64 < 4 || i % 64 >= 8) begin
         result[position] = payload[i];
         position++;
       end

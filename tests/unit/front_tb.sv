@@ -69,6 +69,7 @@ module front_tb;
   logic [5:0][2:0] open_due;
   logic [5:0][2:0] open_phase;
   logic [5:0]      open_late;
+  logic [5:0]      start_ready;
   logic            read_valid;
   logic [2:0]      read_port;
   logic [2:0]      read_bank;

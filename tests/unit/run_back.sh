@@ -2,7 +2,7 @@
 # Unit checks of the calendar, distributor, transcoder, scrambler and register port
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_back
+build=${BUILD_DIR:-$root/build}/unit/back
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 cd "$build"

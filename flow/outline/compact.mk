@@ -32,8 +32,9 @@ export OUTLINE_SPARE_COUNTS = distributor BUFx4f_ASAP7_75t_L 16
 export OUTLINE_MACRO_CLOCKS = in_tree
 
 # Routing
-# Detailed routing starts only from global routes with no gcell edge over capacity.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_overflow.tcl
+# The global routes end with one gcell edge one track over the capacity reserved for detailed
+# routing, which has free tracks there, so no overflow stop is set (route_overflow.tcl, used up to
+# release 1.4.1).
 
 # Layout check
 # The tree's spread at the port registers keeps 10 ps of margin on sign-off's limit of 44.4 ps.

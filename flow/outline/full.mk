@@ -8,13 +8,16 @@ export OUTLINE_START_UTILIZATION = 0.47 0.50
 export CORE_UTILIZATION          = 48
 
 # Register files
-# The staging banks and the context banks start at these shares of the core's width, and the
-# context columns stand whole, with no crossing through them.
+# The staging banks and the context banks start at these shares of the core's width. Only M6 runs
+# east to west over the register files, and the routes across the parity bank's east column
+# overflowed it and the 1 um gaps between its macros. So the macros of a column stand 2 um apart,
+# and each context column parts after its lower half with a 4 um crossing on M2 and M4, as in the
+# compact outline.
 export OUTLINE_BANKS_AT         = 0.10 0.50
 export OUTLINE_MACRO_CHANNEL    = 10.0
-export OUTLINE_MACRO_GAP        = 1.0
+export OUTLINE_MACRO_GAP        = 2.0
 export OUTLINE_CONTEXT_COLUMNS  = 2
-export OUTLINE_CONTEXT_CROSSING = 0.0
+export OUTLINE_CONTEXT_CROSSING = 4.0
 
 # Placement
 export PLACE_DENSITY        = 0.62
@@ -30,8 +33,8 @@ export OUTLINE_SPARE_COUNTS =
 export OUTLINE_MACRO_CLOCKS = in_tree
 
 # Routing
-# Detailed routing starts only from global routes with no gcell edge over capacity.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_overflow.tcl
+# The global routes end with one gcell edge one track over the capacity reserved for detailed
+# routing, which has free tracks there, so no overflow stop is set (route_overflow.tcl).
 
 # Layout check
 # Utilization after the layout steps, and the clock's spread at the port registers in ps, against

@@ -30,12 +30,12 @@ proc clock_port {net} {
 
 # Register-file clock pins
 # The tree builder would give the register files a tree of their own and balance it coarsely against
-# the registers. Both outlines leave the pins on the clock net (OUTLINE_MACRO_CLOCKS = in_tree), and
-# the builder gives each a leaf buffer of its own. With after_tree, the setting of the full-size
-# layouts up to release 1.4.1 (c321cc3), the pins are taken off the clock net here and hung on the
-# register tree's leaves once it stands (cts_repair.tcl). Hung so, their buffers load trunk nets
-# that the builder balanced without them, which made the registers below one such net up to 40 ps
-# late at SS, against 6 ps for the tree alone.
+# the registers. In the full-size outline their clock pins are taken off the clock net here and hung
+# on the register tree's leaves once it stands (cts_repair.tcl). Hung so, their buffers load trunk
+# nets that the builder balanced without them, and in the floorplan of release 1.3 this made the
+# registers below one such net up to 40 ps late at SS, against 6 ps for the tree alone. The compact
+# outline leaves the pins on the clock net (OUTLINE_MACRO_CLOCKS), and the builder gives each a leaf
+# buffer of its own.
 set ::macro_clock_pins {}
 if {$::env(OUTLINE_MACRO_CLOCKS) eq "after_tree"} {
   foreach inst [$block getInsts] {

@@ -28,9 +28,10 @@ export OUTLINE_LOOP_PADDING = 2
 export OUTLINE_SPARE_COUNTS = 
 
 # Clock tree
-# The register files' clock pins stay on the clock net, so that the tree builder balances them with
-# the registers.
-export OUTLINE_MACRO_CLOCKS = in_tree
+# The register files' clock pins are hung on the tree after it is built. Left on the clock net, the
+# egress inputs' registers came later against the port registers' mean, and the hold repair added
+# 2,659 buffers, 9,248 cells in all against the goal of 9,000; hung after the tree, 1,516 and 7,813.
+export OUTLINE_MACRO_CLOCKS = after_tree
 
 # Routing
 # The global routes end with one gcell edge one track over the capacity reserved for detailed

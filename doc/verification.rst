@@ -2,7 +2,7 @@ Verification
 ============
 
 The block is verified by a self-checking top-level testbench written from the specification, by each
-unit's own bench, and by a comparison of lane traces against the first verified release. The sign-off
+unit's own bench, and by a comparison of lane traces against a reference release. The sign-off
 command runs the top-level testbench on the RTL and on netlists, measures coverage and draws mutants.
 
 Top-level testbench
@@ -12,7 +12,9 @@ Top-level testbench
 receiving model (``tb/oberalp_ref_pkg.sv``) recovers frames from the lane words. The model has its own
 serial RS(544,514) encoder, CRC-32, scrambler, transcoder and marker tables. Every run first checks the
 model against the known-answer codeword of the reference on the recursive RS encoder for 400 Gb/s
-Ethernet PCS (section 3.1) and against the scrambler's known answer in the specification.
+Ethernet PCS (section 3.1), against the scrambler's known answer in the specification, and against the
+type nibbles that the 256B/257B transcoder of IEEE 802.3 clause 91 keeps of a leading idle, start and T0
+block (0xE, 0x8 and 0x7, bits 3 to 0 of each type).
 
 In every run the receiving model checks each codeword's parity, the marker codewords at the programmed
 spacing, descrambling and transcoding, every frame's bytes and FCS in order per port, the error blocks
@@ -27,12 +29,14 @@ lane-underrun flag stays clear.
      - What it does
    * - ``workload``
      - Sustained traffic on all six lanes, 50GbE and 100GbE mixed, frames of 60 to 1518 bytes with 77,
-       80, 81, 121, 161 and 201 among them, ports backlogged; frames longer than a 50GbE port's credits
-       wait for credits in mid-frame (at least four must); prints ``coded_gbps`` over three whole pacer
-       windows and checks each port's rate against its line rate. It is also the power workload.
+       80, 81, 121, 161 and 201 among them, ports backlogged. Frames longer than a 50GbE port's credits
+       wait for credits in mid-frame (at least four must) and give the bus to other frames meanwhile.
+       Prints ``coded_gbps`` over three whole pacer windows and checks each port's rate against its line
+       rate. It is also the power workload.
    * - ``latency``
-     - Short marker spacing; a frame offered at every cycle of one slot period, at every slot index, on
-       a 50GbE and a 100GbE port; prints ``first_symbol_cycles`` and ``first_symbol_worst_cycles``
+     - First the known answer of the transcoded idle block after reset (Transmit repairs). Then short
+       marker spacing, a frame offered at every cycle of one slot period, at every slot index, on a
+       50GbE and a 100GbE port. Prints ``first_symbol_cycles`` and ``first_symbol_worst_cycles``
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, then a register access and a beat in the first cycle after it;
        a request whose fields change after its acknowledge while the core is reset
@@ -40,16 +44,19 @@ lane-underrun flag stays clear.
      - ``reg_rst_n`` alone in mid-traffic, an access in the first cycle after it, traffic unharmed
    * - ``credits``
      - Enable in the first cycle after reset, back-to-back 77-, 80- and 81-byte frames spending every
-       credit, disable and enable in mid-traffic in the documented order, a map change while idle
+       credit, disable and enable in mid-traffic in the documented order, a map change while idle. Ends
+       with five ports enabled in one write and a 1518-byte frame sent on port 2's first credits
    * - ``errors``
-     - ``egress_error``, beats to a disabled and an unused port, a credit overrun, a late beat
+     - ``egress_error``, beats to a disabled and an unused port, a credit overrun, a late beat. Ends with
+       frames that run dry at positions 2 and 3 of slot 15 with the next frame waiting
    * - ``markers``
      - Short marker spacing at both speeds, and a spacing written during traffic
    * - ``stagger``
      - Ports enabled at different times under three maps; 425 words in every 576 cycles, lane n equal to
        lane 0 delayed by 96n cycles, no underrun
    * - ``resume``
-     - A port disabled in mid-frame and enabled again resumes its codeword and ends the cut frame
+     - Six 50GbE ports saturated with 1518-byte frames and measured against line rate. Then a port
+       disabled in mid-frame and enabled again resumes its codeword and ends the cut frame (1518 bytes)
        with an error block
    * - ``registers``
      - Every register, reset values, write 1 to clear, counters and saturation, refused map write,
@@ -64,7 +71,8 @@ lane-underrun flag stays clear.
        against counts, a disable against the beats of a frame, sticky ``STATUS`` bits cleared while the
        group runs. ``ERRORED_FRAMES`` taken to saturation and cleared again
 
-The runs take about 25 s together in the simulator that sign-off uses. ``make bench`` runs them all, and the
+The runs took 31.8 s of CPU together in sign-off's own build at ca95b9e (28.8 s in its first run of
+this testbench), against its bar of 40 s. ``make bench`` runs them all, and the
 simulator's make include in ``tools/`` also runs them in the four-state simulator.
 
 ``make bench`` also binds three checkers (``tb/schedule_checks.sv``) to the calendar, the frame stage
@@ -77,6 +85,193 @@ because it refuses a ``bind`` into the design as reaching inside it. Each checke
 scratch copy of the RTL that breaks its fact (the calendar's window kept open after a grant, a frame
 stage that forwards to port 3 in cycles without a grant, a map write flag set by any write while the
 group runs, and an underrun flagged at every pacer tick).
+
+Sender
+~~~~~~
+
+The sender keeps to the beat rule of the interface (Egress bus). A frame's beats go one a cycle until
+the sender holds no credit for its port. The frame has then waited, and each of its later beats goes as
+soon as a credit shows. Among the waited frames that hold a credit, the one whose oldest credit came
+first goes first. Otherwise new frames start in turn, from the port after the last one started. A new
+frame starts only with the credits for all its beats, or with the whole allowance when it is longer, so
+a 1518-byte frame of 38 beats starts on a 50GbE port with 21 credits. Because a waited frame that holds
+a credit always goes before a new frame, a new frame's run of at most 38 beats delays the credits that
+waited frames receive meanwhile by no more than its own length. A frame with a deliberate late beat
+leaves the bus until the beat is due. Credits are kept with the edge that raised
+``egress_credit_valid``, one edge before the sender samples them, and are spent oldest first.
+
+The check does not rely on that policy. At every edge, a frame under way whose port has no credit is
+marked as waited. A beat of a frame that has not waited must be accepted no later than k cycles after
+the first, and a beat of a waited frame no later than 64 cycles after the edge that counted its credit,
+or the run fails with ``sender broke the beat rule``. Frames with a deliberate late beat or a credit
+overrun are left out. In the runs the later beats of waited frames came at most 25 cycles after their
+credits (``resume``) and 30 cycles (``workload``). The check fails on two scratch copies of the sender
+in the ``resume`` run, one that serves a waited frame only once its credit is 70 cycles old and one that
+skips the running frame's beat in every fifth cycle:
+
+::
+
+   CHECK FAILED at cycle 271: sender broke the beat rule on port 0, beat 24, 71 cycles after its credit
+   CHECK FAILED at cycle 182: sender broke the beat rule on port 0, beat 5, 6 cycles after the first
+
+Wherever a run takes the longest frame, 50GbE ports now carry 1518 bytes as 100GbE ports do (the cut
+frame of ``resume``). The mixed lengths already reached 1518 bytes on every port. The disable trials of
+``same_cycle`` keep their 840-byte frame, whose 21 beats must arrive one a cycle.
+
+Transmit repairs
+~~~~~~~~~~~~~~~~
+
+Four tests answer the repairs of the transcoder (ca676f6), the gap after a dry frame (a2ca5ec), the
+start readiness (f3f971c) and the egress rule. Each was run with this testbench on the RTL of the commit
+before its repair, built in a scratch folder, and on the RTL of f3f971c, which later commits leave
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - Test
+     - Run
+     - Before the repair
+     - At f3f971c
+   * - Transcoded block 1 of port 0's codeword 0 after reset (port map 0, ``PORT_ENABLE`` 1, no
+       frames), descrambled from the all-ones state: header 00000, bits 8 to 5 0xE
+     - ``latency``
+     - ff55173: bits 8 to 5 read 0x1, and every one of the twelve runs fails in the receiver
+     - 0xE, all runs pass
+   * - Six 50GbE ports saturated with 1518-byte frames: every port above 97% of its lane's blocks
+       carrying frames
+     - ``resume``
+     - Depends on the sender (table below)
+     - 99.42% to 99.86%
+   * - Port map 2, ``PORT_ENABLE`` written 0x37 in one access after a core reset, one 1518-byte frame to
+       100GbE port 2, each beat driven in the cycle in which a credit for port 2 shows and accepted at
+       the edge that ends it, the first on the first credit: the frame arrives whole
+     - ``credits``
+     - a2ca5ec: starts in slot 4 of codeword 0 and ends after 400 bytes with an error block
+     - Starts in slot 0 of codeword 2 and arrives whole with its terminate block
+   * - 50GbE port 0 at marker spacing 2, a frame of 100 to 280 bytes whose last beat comes 20 to 60
+       cycles late and a frame of 60 to 260 bytes right behind it, until the error block has fallen at
+       position 2 and at position 3 of slot 15 with the next frame starting in slot 0 of the next
+       codeword: at least two idle blocks between
+     - ``errors``
+     - ca676f6: one idle block after position 2, none after position 3
+     - Two idle blocks after both, reached in trials 4 and 3 of five
+
+The failing lines before each repair were:
+
+::
+
+   ff55173, latency:
+   CHECK FAILED at cycle 83: transcoded block 1 of codeword 0 has header 00000 and bits 8 to 5 1, expected 00000 and e
+   ff55173, workload (every run fails alike, on the first port to send):
+   MISMATCH port 4 codeword 0: terminate block outside a frame
+   a2ca5ec, credits:
+   CHECK FAILED at cycle 109: port 2 frame 1653 (1518 bytes,    good) received as 400 bytes with an error block
+   ca676f6, errors:
+   MISMATCH port 0 codeword 6: gap of 0 idle characters before a start block
+   CHECK FAILED at cycle 4277: frame dry at position 3 of slot 15: 0 idle blocks before the next start block, expected 2 or more
+   MISMATCH port 0 codeword 16: gap of 8 idle characters before a start block
+   CHECK FAILED at cycle 5440: frame dry at position 2 of slot 15: 1 idle blocks before the next start block, expected 2 or more
+
+The saturated lines count, over 3000 cycles after a ramp of 600, the blocks of each port that carry
+frames: start, data and terminate blocks and the least gap after each frame (one idle block after a
+1518-byte frame, whose terminate block holds two bytes). Idle blocks beyond the least gap are the
+shortfall. The window holds about 2,084 blocks and 10 or 11 frames a port. An earlier build over 6000
+cycles gave 99.59% to 99.83%, so the shorter window was kept. The test measures the sender as much as
+the design:
+
+.. list-table:: Saturated lines, share of each lane's blocks that carry frames
+   :header-rows: 1
+
+   * - Sender
+     - RTL
+     - Ports 0 to 5
+     - Verdict
+   * - Ports interleave only between frames (release 1.4.1's sender)
+     - f3f971c
+     - 37.04% to 37.24%
+     - Fails
+   * - Waited frames give the bus to others (this testbench)
+     - a2ca5ec
+     - 99.42% to 99.86%
+     - Passes
+   * - Waited frames give the bus to others (this testbench)
+     - f3f971c
+     - 99.42% to 99.86%
+     - Passes
+
+The new sender starts every frame with the port's whole allowance at hand, which always meets the start
+readiness, so the saturated lines give the same figures with and without it. The start readiness is
+held by the five-port enable alone.
+
+The dry-frame trials place each offer from the trials before it. The error block falls 5k + 1 blocks
+after the start block, where k is the number of beats before the late one, and the lane moves by one
+block in 1.44 cycles. Each trial therefore aims at block 78 or 79 of a codeword (position 2 or 3 of
+slot 15) from the shift that the last dry trial showed. The hold is 6 cycles a beat before the late one
+plus a lead, which grows by 3 cycles after a frame that did not run dry and shrinks by one after a gap
+of more than three idle blocks, so that the next frame is at hand when the gap ends. At most 60 trials
+are made. The specification makes the gap after a dry frame exact only as a least gap: a next frame
+that is still arriving starts at position 2 of slot 0, so the trials require two idle blocks or more.
+
+The known answer takes lane 0's first nine words from the line-side process, as the receivers take
+them. Sign-off's mutant build, which simulates the RTL as synthesis reads it, schedules the bench
+against the design differently (``first_symbol_cycles`` is 13 there and 14 in ``make bench``). A first
+version that sampled lane 0 in a task after the clock edge read header 11110 and nibble 0x2 in that
+build, and a dry trial there met a next frame still arriving, with three idle blocks before it. Both
+were seen in the first sign-off run of this testbench, and both were mended before the run below.
+
+.. list-table:: Run lengths and CPU time in make bench at ca95b9e, C++ at -O0, on a machine shared with layout runs
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - CPU seconds
+   * - ``workload``
+     - 2,256
+     - 0.9
+   * - ``latency``
+     - 82,103
+     - 27.2
+   * - ``core_reset``
+     - 4,337
+     - 1.9
+   * - ``reg_reset``
+     - 2,292
+     - 1.1
+   * - ``credits``
+     - 7,562
+     - 2.7
+   * - ``errors``
+     - 4,481
+     - 1.8
+   * - ``markers``
+     - 3,576
+     - 1.6
+   * - ``stagger``
+     - 4,806
+     - 2.1
+   * - ``resume``
+     - 9,076
+     - 3.8
+   * - ``registers``
+     - 71,779
+     - 17.1
+   * - ``distances``
+     - 183,625
+     - 74.4
+   * - ``same_cycle``
+     - 211,423
+     - 80.2
+
+For this record ``make bench``, ``make unit``, ``make restart-bench`` (all sixteen runs pass) and
+``make trace-compare`` were run at ca95b9e, with the function sign-off below. The four-state
+simulator's runs (``make bench-poppy``), sign-off's gate-level runs and the restart revision's
+sign-off were not run.
+
+The saturated lines add about 2 s of CPU to ``resume`` at -O0, and the other three tests add under a
+second each to their runs. In sign-off's build ``resume`` takes 0.55 s, ``credits`` 0.33 s, ``errors``
+0.27 s and ``latency`` 3.2 s.
 
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
@@ -139,7 +334,11 @@ Unit benches
 serial encoder with all four state sources, the ingress side decoding every port's blocks back into
 frames over 30 seeds (including grants of one port one cycle apart), the calendar, transcoder and
 register port under every port map with staggered enables, and the reference model's self-test,
-which must fail on a flipped bit, a missing marker, a bad FCS and a short gap.
+which must fail on a flipped bit, a missing marker, a bad FCS and a short gap. The back units' bench
+transcodes by the same rule as the reference model. Its earlier model, which dropped bits 3 to 0 of
+the first control type, fails on the repaired transcoder at data bit 262 of slot 0, and the reference
+model's known answers fail on that rule with type nibbles 1, 7 and 8. ``make unit`` builds under
+``BUILD_DIR`` when it is set.
 
 A fifth bench (``tests/unit/calendar_tb.sv``) drives the slot calendar alone, over all eight port maps,
 with ``PORT_ENABLE`` writes at seeded random moments 30 to 200 cycles apart and the marker spacing
@@ -154,9 +353,11 @@ cycle late, whose start ticks come every six words, or whose 100GbE slots are sp
 Lane traces
 -----------
 
-``make trace-compare`` runs the sustained workload on the RTL of the first verified release (tag
-``first-verified-release``, recorded in ``tests/trace/first_verified_release``) and on the working tree,
-under the same testbench, and compares every lane word cycle by cycle. It was seen to fail on a copy
+``make trace-compare`` runs the sustained workload on the RTL of the reference release recorded in
+``tests/trace/first_verified_release`` (release 1.5, f3f971c, the first with the transmit repairs) and on
+the working tree, under the same testbench, and compares every lane word cycle by cycle. The first
+verified release's transcoder fails the workload under the repaired model, so it can no longer serve.
+At ca95b9e the traces of the workload run are equal over 2,180 cycles of lane words. It was seen to fail on a copy
 whose calendar window had been widened, which still passes the testbench but moves the lane words.
 
 Netlist checks
@@ -190,7 +391,8 @@ Gaps
   a probe in a scratch copy of the RTL counted six such grants in that run. The testbench itself can't
   see grants, so it judges those slots only by the codewords that the receiving model checks.
 - The distances run's scenarios depend on cycle timing, so an unrelated change to the testbench can
-  lose the distance-1 grants and the calendar ordering case that catches mutant 28. The port 2 sweep
+  lose the distance-1 grants and the calendar ordering case that caught mutant 28. The new sender did
+  so: mutant 28 survives the draw at ca95b9e. The port 2 sweep
   that catches mutant 104 sets port 0's slot parity itself, but still relies on port 4 keeping the
   parity it started with.
 - The testbench can't see the ring, so it checks credits plus the blocks not yet seen on the lane
@@ -204,6 +406,22 @@ Gaps
 - ``DROPPED_BEATS`` saturation is checked by one read at 0xFFFF after 65,540 beats, with no exact read
   just below it and no clear after it.
 - A frame shorter than 60 bytes, which the interface forbids, stalls its port.
+- The saturated lines pass on the RTL without the start readiness, since the sender starts every frame
+  with the port's whole allowance. Only the five-port enable holds that repair, and only for 100GbE
+  port 2 under port map 2 with a sender that answers each credit in its own cycle. A sender one cycle
+  slower also fails on a2ca5ec (400 bytes as well), and no other pacing or 50GbE port is tried.
+- The sender's policy keeps a waited frame's beats within 30 cycles of their credits, so no run comes
+  near the 64-cycle bound of the egress rule. The block's margin for a sender at that bound (Frame stage
+  in the specification) is argued there, not tested: a frame that ran dry under such a sender would
+  fail the receiver, but no run makes one.
+- The beat-rule check counts a credit from the edge before the one at which the sender samples
+  ``egress_credit_valid``, as the interface's Credits section puts it. The check's own failures were
+  shown on scratch copies of the sender, not on a copy of the RTL.
+- The dry-frame trials aim each offer from the trials before it. They met both positions in five
+  trials at f3f971c and in nine at ca676f6, with at most 60 allowed, so a change to start positions or
+  pipeline timing can make them take longer or miss, and the run then fails. They run on 50GbE port 0
+  at marker spacing 2 only, with the dry frame's last beat late, since only then can the next frame be
+  waiting when the gap ends. A 100GbE port's slot 15 is not tried.
 
 Mutants
 -------
@@ -218,6 +436,17 @@ calendar that a checker of ``make bench`` asserts over every testbench run. The 
 (0a3390b), with ``same_cycle`` among its runs, drew 30 of 30 and 18 of 20 (94 and 110 surviving), with
 98.6% of lines and 97.7% of branches covered, and the release 1.2 run (7bdc023) drew the same for both
 revisions.
+
+The function sign-off of this testbench (``signoff run signoff/oberalp_tx.toml --only
+lock,design,bench,mutants,coverage`` at ca95b9e, on the RTL of f3f971c) passed lock, design, bench,
+coverage and mutants. Lines were covered at 98.6% (1,119 of 1,135) and branches at 97.7% (467 of 478).
+The draw caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with two and one
+mutants replaced as proved equivalent. Mutants 28 and 94 survived. Mutant 94 is the one explained in
+the table below. Mutant 28 (``slot_calendar.sv``: the pair order of ports 2 and 4 stuck at 1) was
+caught before by a calendar ordering case in ``distances`` that rests on cycle timing, as the gaps
+above warn, and the new sender moves the beats of every waited 50GbE frame. No better test for it has
+been written yet, so it stands as a listed survivor. The first sign-off run of this testbench stopped
+at the mutants' base run, on the two faults of the bench that Transmit repairs describes.
 
 Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is
 not counting) lets port 2 win in the first cycle after it is armed, before its reserve is inside the

@@ -64,8 +64,9 @@ lane-underrun flag stays clear.
    * - ``distances``
      - Traffic patterns on 100GbE and mixed maps that put two slots of one port 1 to 6 cycles apart,
        with ports leaving and rejoining and a disable swept over 144 moments of one pacer window. It
-       ends with 50GbE port 2 enabled at 144 moments of one pacer window, after 100GbE port 0 has
-       rejoined with an odd number of its slots sent (its lane then stops on a half word).
+       goes on with 50GbE port 2 enabled at 144 moments of one pacer window, after 100GbE port 0 has
+       rejoined with an odd number of its slots sent (its lane then stops on a half word). Last, each
+       100GbE port of maps 110 and 111 in turn rejoins on a half word while the other ports run.
    * - ``same_cycle``
      - Register writes placed on the core cycle of an event (Same-cycle cases below): counter clears
        against counts, a disable against the beats of a frame, sticky ``STATUS`` bits cleared while the
@@ -391,10 +392,11 @@ Gaps
   a probe in a scratch copy of the RTL counted six such grants in that run. The testbench itself can't
   see grants, so it judges those slots only by the codewords that the receiving model checks.
 - The distances run's scenarios depend on cycle timing, so an unrelated change to the testbench can
-  lose the distance-1 grants and the calendar ordering case that caught mutant 28. The new sender did
-  so: mutant 28 survives the draw at ca95b9e. The port 2 sweep
-  that catches mutant 104 sets port 0's slot parity itself, but still relies on port 4 keeping the
-  parity it started with.
+  lose the distance-1 grants. The new sender lost the calendar ordering case that had caught mutant
+  28 in sign-off's draw. The half-word rejoins that catch it now set each port's slot parity
+  themselves, and the stuck order made lanes run short in every rejoin of port 2 under map 110 that
+  was tried, not at one moment. The port 2 sweep that catches mutant 104 sets port 0's slot parity itself, but still relies on port 4
+  keeping the parity it started with.
 - The testbench can't see the ring, so it checks credits plus the blocks not yet seen on the lane
   with a margin; the exact check is the RTL's own assertion that the ring never overflows.
 - The same-cycle run takes the access cycle from the specification's table of the register request,
@@ -444,9 +446,28 @@ The draw caught 29 of 30 mutants over all modules and 19 of 20 in control logic,
 mutants replaced as proved equivalent. Mutants 28 and 94 survived. Mutant 94 is the one explained in
 the table below. Mutant 28 (``slot_calendar.sv``: the pair order of ports 2 and 4 stuck at 1) was
 caught before by a calendar ordering case in ``distances`` that rests on cycle timing, as the gaps
-above warn, and the new sender moves the beats of every waited 50GbE frame. No better test for it has
-been written yet, so it stands as a listed survivor. The first sign-off run of this testbench stopped
-at the mutants' base run, on the two faults of the bench that Transmit repairs describes.
+above warn, and the new sender moves the beats of every waited 50GbE frame. The first sign-off run of
+this testbench stopped at the mutants' base run, on the two faults of the bench that Transmit repairs
+describes.
+
+Mutant 28 is now caught by the half-word rejoins at the end of ``distances`` (commit 9f6bc4f). A 100GbE
+port that stops after an odd number of its slots keeps half a word in its lane FIFOs, so when it rejoins
+its slots begin half a slot away from where a fresh start puts them. Its deadlines then meet those of
+the other ports at cycles that no fresh start gives, and the calendar must still grant the port that
+runs dry first. Under map 110, once port 2 has rejoined in this way, ports 2 and 4 are often inside
+the window together with port 4 the sooner. With the order stuck at 1, port 2 counts as the sooner of
+the two, so port 4 cannot win while port 2 is in the window, and its slots come late. In a scratch bench
+of the calendar alone this happened in every such rejoin tried, and never with the order intact. A
+scratch copy of the RTL with the order of ports 2 and 4 forced, built as in ``make bench`` but without
+assertions, fails the case run alone, first on the receivers and then at the case's own check::
+
+   CHECK FAILED at cycle 1783: map 110, port 2 rejoined on a half word: STATUS lane underrun set
+
+In sign-off's mutant build with mutant 28 the whole run fails at the same check at cycle 185936, with
+receiver errors from cycle 185309 on. Built as in ``make bench``, the forced copy already fails an
+earlier part of the whole run (at cycle 10803); sign-off's mutant build schedules the bench against the
+design differently and passes those parts. The rejoins add 5,563 cycles to the run (189,188 in ``make
+bench``).
 
 Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is
 not counting) lets port 2 win in the first cycle after it is armed, before its reserve is inside the

@@ -568,9 +568,12 @@ From west to east: the ingress behind the egress pins, the staging banks with th
 frame stage, the frame stage and transcoder, the residue bank, the encoder with the parity bank beside
 its state register, and the distributor and lane registers at the east pins. A column of seven 32x46
 macros is 117.6 um high, so each context bank stands as two columns of four and three, and the staging
-banks as columns of three and two. The register port, the calendar's control and the clock entry sit
-along the south edge. Macros keep R0 or MY so that their M4 pins stay on track. The encoder region is
-held below the average density.
+banks as columns of three and two. The macros of a column stand 2 um apart. Only M6 runs east to west
+over the register files, so each context column parts after its lower half with a 4 um gap that is
+kept free of cells and carries routes across the banks on M2 and M4. A context column of four is then
+75.2 um high. The register port, the calendar's control and the clock entry sit along the south edge.
+Macros keep R0 or MY so that their M4 pins stay on track. The encoder region is held below the average
+density.
 
 The grid runs M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 5.4 um and M8 straps at
 10.8 um that carry the block's supply pins. Over each macro, M5 straps at 1.2 um cross its M4 supply pins
@@ -595,25 +598,23 @@ east to west over the register files, and in this core the routes from the trans
 overfilled it along the parity bank's pin edge (55 gcell edges over capacity at global routing). Each
 context bank therefore stands as one column of seven, the residue bank's pins facing the transcoder
 and the parity bank's the encoder, back to back 2 um apart, so the banks take 14.2 um of the core's
-width instead of 46.3. The macros of every column stand 2 um apart instead of 1, and each context
-column parts after its lower four macros with a 4 um gap that is kept free of cells. The gaps carry
-routes across the banks on M2 and M4. A context column is then 131.6 um high, centred with 11.3 um
-above and below, and the staging column of three 104.8 um.
+width instead of 46.3. Each column parts after its lower four macros at the crossing, and is then
+131.6 um high, centred with 11.3 um above and below. The staging column of three is 104.8 um.
 
 The pins keep their edges. The 338 egress pins take about 98 um of the 158.5 um west edge, the 390 lane
 pins about 54 um of the east edge, and the 113 pins of the south edge keep the clock and reset entries
 within 6 um of its middle. The grid is the full size's, which now carries the same power over 18% less
 area (6.5 mW per 1,000 um2 instead of 5.3). Global placement aims at a density of 0.70 instead of
 0.62, and the parity loop's cells are padded by three sites instead of two, which spreads the fold over
-more rows. Global routing must end with no gcell edge over capacity before detailed routing starts.
-The spare regions keep their kinds, counts and 12 um windows round the registers that the restart
+more rows. The spare regions keep their kinds, counts and 12 um windows round the registers that the restart
 touches, and the grid of spares keeps its four columns and three rows.
 
 The register files' clock pins stay on the clock net when the tree is built, so the tree builder
 gives each a leaf buffer of its own and balances it with the registers. In the full size they are
-hung on the tree afterwards, and their buffers load trunk nets that were balanced without them, which
-made one branch around the context banks up to 40 ps late at SS. The compact tree's goal for the
-spread at the port registers is 34.4 ps, 10 ps inside the limit.
+hung on the tree afterwards. Left on the clock net there, they made the egress inputs' registers
+late against the port registers' mean, and the hold repair added 2,659 buffers where it adds 1,516
+with them hung afterwards. In both outlines the goal for the clock's spread at the port registers is
+34.4 ps, 10 ps inside the limit.
 
 Sizes and margins
 -----------------
@@ -652,7 +653,7 @@ Sizes and margins
      - 131.6 um of 154.17
      - Seven 16.8 um macros, five 2 um gaps and the 4 um crossing
    * - Clock spread at the port registers
-     - 44.4 ps, compact goal 34.4 ps
+     - 44.4 ps, goal 34.4 ps
      - 5% of the period about the mean, and 10 ps of margin
 
 Restart revision

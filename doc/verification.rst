@@ -73,7 +73,7 @@ lane-underrun flag stays clear.
        group runs. ``ERRORED_FRAMES`` taken to saturation and cleared again
 
 The runs took 31.8 s of CPU together in sign-off's own build at ca95b9e (28.8 s in its first run of
-this testbench), against its bar of 40 s. ``make bench`` runs them all, and the
+this testbench), and 20.3 s at 9f6bc4f on a machine less loaded, against its bar of 40 s. ``make bench`` runs them all, and the
 simulator's make include in ``tools/`` also runs them in the four-state simulator.
 
 ``make bench`` also binds three checkers (``tb/schedule_checks.sv``) to the calendar, the frame stage
@@ -463,11 +463,17 @@ assertions, fails the case run alone, first on the receivers and then at the cas
 
    CHECK FAILED at cycle 1783: map 110, port 2 rejoined on a half word: STATUS lane underrun set
 
-In sign-off's mutant build with mutant 28 the whole run fails at the same check at cycle 185936, with
-receiver errors from cycle 185309 on. Built as in ``make bench``, the forced copy already fails an
+In the function sign-off at 9f6bc4f the whole run with mutant 28 fails at the same check at cycle
+185936, with receiver errors from cycle 185309 on. Built as in ``make bench``, the forced copy already fails an
 earlier part of the whole run (at cycle 10803); sign-off's mutant build schedules the bench against the
 design differently and passes those parts. The rejoins add 5,563 cycles to the run (189,188 in ``make
 bench``).
+
+That sign-off (``--only lock,design,bench,mutants,coverage``, on the RTL of f3f971c) passed all five
+checks. The draw caught 30 of 30 mutants over all modules and 19 of 20 in control logic, with two and
+one replaced as proved equivalent, and only mutant 94 survived. Lines were covered at 98.6% (1,119 of
+1,135) and branches at 97.7% (467 of 478). ``make bench`` and ``make restart-bench`` (all sixteen runs)
+pass at 9f6bc4f.
 
 Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is
 not counting) lets port 2 win in the first cycle after it is armed, before its reserve is inside the

@@ -13,19 +13,23 @@ Revisions
 ---------
 
 There are two revisions of the layout. The restart revision adds the per-port restart command
-(interface document, Port restart) to the base as a metal-only change: its new logic stands on spare
+(interface document, Port restart) to the base as a metal-only change. Its new logic stands on spare
 cells that the base carries, and it changes only wires and vias on M1 to M7. The cells and their
 places, the fill, the outline, the pins, the power grid and the clock trees are the base's, so the
 restart can go in through the metal and via masks after the base's masks are made, and its views drop
 into a chip in place of the base's.
 
-Both revisions are signed off in release 1.3, under the sign-off command's release bars, by one
-whole run at commit 5981ebb. Releases 1.4 (a85d8b3) and 1.4.1 (c321cc3) rebuilt the same full-size
-layouts byte for byte and signed them off again, and release 1.4.1's views of every configuration
-were written and read back from its release build (``runs/2026-12-22-release-1.4.1-signoff.rst``). A
-chip takes the base, or the restart revision where it needs the per-port restart.
+This document describes release 1.5. All four configurations, the full-size base ``oberalp_tx`` and
+restart ``oberalp_tx_restart`` and the compact base ``oberalp_tx_compact`` and restart
+``oberalp_tx_compact_restart``, were laid out again from synthesis on the layout inputs of commit
+31edc45. Each was judged by one whole sign-off run with ``--record``, which writes the run's figures to
+``runs/signoff.csv`` and compares none, so the record check does not apply. The runs were not made
+under the ``--release`` bars. The sign-off runs are recorded in
+``runs/2026-12-23-release-1.5-signoff.rst``. The views of all four were written by ``make handoff``
+from the same build and read back (Views, below). A chip takes the base, or the restart revision where
+it needs the per-port restart.
 
-.. list-table:: Status of the revisions, release 1.3
+.. list-table:: Status of the revisions, release 1.5
    :header-rows: 1
    :widths: 12 38 22 28
 
@@ -34,28 +38,35 @@ chip takes the base, or the restart revision where it needs the per-port restart
      - Run
      - Open
    * - Base
-     - ``SIGNOFF PASS oberalp_tx: 29 passed``, and the project's layout, scan and reset checks pass
-     - ``make signoff SIGNOFF_FLAGS=--release``, clean worktree of 5981ebb
-       (``runs/2026-12-22-release-1.3-signoff.rst``)
-     - Nothing at sign-off. Latency at its limit, thin hold margin, port skew of ``clk`` 3.6 ps
-       under its limit
+     - ``SIGNOFF PASS oberalp_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+       record``, and the project's layout, scan and reset checks pass
+     - release 1.5 run, sign-off with ``--record`` on the layout of 31edc45
+     - Nothing at sign-off. First-symbol latency at its limit of 14 cycles, hold at FF +12.6 ps
+       against the goal of 10 ps
    * - Restart
-     - ``SIGNOFF PASS oberalp_tx_restart: 31 passed``, with ``base_layers`` frozen and no cell added,
-       moved, resized or removed, and the project's layout, scan and reset checks pass
-     - the same run
-     - Nothing at sign-off. As the base
+     - No verdict. Its release 1.5 sign-off run stopped after the electrical check, before timing,
+       power and IR drop were judged, and every check that it reached passed, ``frozen`` among them.
+       The project's layout, scan and reset checks pass
+     - release 1.5 run, ECO of the 31edc45 base, to be made again
+     - A whole sign-off run
 
-The views of release 1.3 have the same pins and outline as release 1.2's (commit 7bdc023), but its
-cells, wires and clock tree are new, so a chip that used release 1.2's views takes every view of
-release 1.3 and times its paths to the block again. Release 1.3's restart revision is the one whose
-masks differ from its base's in metal and vias alone.
+Release 1.5 changes the block's behaviour at its pins. The transcoder keeps bits 3 to 0 of the first control
+block's type, as IEEE 802.3 clause 91 has it (specification, Transcoding), so the lane words of every
+transcoded block that holds a control block differ from those of all earlier releases. A frame that
+ran dry is followed by two idle blocks, and a frame that is still arriving starts only once its port is
+ready (specification, Frame stage). The egress rule lets a sender serve other ports while a frame waits
+for a credit, each later beat of that frame within 64 cycles of its credit (interface document, Egress
+bus). A chip's receiver and its tests must take release 1.5's behaviour. The cells, wires, clock trees
+and pin positions of release 1.5 are new, so a chip that used the views of an earlier release takes
+every view of release 1.5, connects to the pins where its abstract places them, times its paths to the
+block again and balances its clock again (Clocks, below).
 
-A chip that needs no per-port restart can take either. To switch, point the chip's library and
+A chip that needs no per-port restart can take either revision. To switch, point the chip's library and
 netlist paths from ``build/handoff/base`` to ``build/handoff/restart`` (or back). Every view of a
 revision must come from the same folder, because the netlist, the SPEF and the SDC's reference pins
 only match each other. The abstract is the same for both, so the chip's floorplan and routing need
 no change. A ``PORT_COMMAND`` write does nothing in the base, and with no restart written the
-restart revision's outputs are those of the first verified release (commit b506665), cycle for cycle.
+restart revision's outputs are those of release 1.5's RTL (commit f3f971c), cycle for cycle.
 The releases and freezes are listed with their commits and verdicts in ``RELEASES.rst``.
 
 Views
@@ -78,7 +89,7 @@ that run has not been made.
    * - ``oberalp_tx.lef``
      - Abstract with the outline, signal and supply pins and obstructions
    * - ``oberalp_tx_slow.lib``, ``oberalp_tx_fast.lib``
-     - Timing views at SS and FF, each written in a session with only its own corner loaded
+     - Timing views at SS and FF, each written with only its own corner loaded
    * - ``oberalp_tx.v``
      - Final netlist, flat
    * - ``oberalp_tx.spef``
@@ -107,7 +118,8 @@ view is read, fails the target.
      - Check
    * - SDC, each mode
      - sta, on the final netlist
-     - No ``source``, no helper call, every object found, clocks defined
+     - No ``source``, no call to the sign-off command's procedures, every object found, clocks
+       defined
    * - Liberty, each corner
      - sta, under a small wrapper
      - Links, and times an input and a clock-to-output arc on each clock, early below late
@@ -117,16 +129,22 @@ view is read, fails the target.
    * - GDS
      - KLayout
      - One top cell ``oberalp_tx``, spanning the abstract's outline
+   * - Both timing views
+     - The script that writes ``figures.txt``
+     - The fast view's latest ``clk`` insertion lies below the slow view's earliest
 
-``make test-check-views`` plants faults (an SDC with a sourced helper, a misspelt port and a missing
-reference pin, and an abstract without its ``clk`` pin) and passes only if every one is reported.
+``make test-check-views`` plants faults and passes only if every one is reported. They are an SDC that
+sources a file, calls a procedure, names a misspelt port and a missing reference pin, an abstract
+without its ``clk`` pin, a timing view without the cell ``oberalp_tx``, a GDS without that top cell,
+and a fast view with the slow view's delays. In release 1.5's ``make handoff`` every view of the four
+configurations was read back and the check failed on every planted fault.
 
 Pins
 ----
 
 Pins sit on the outline's edges, on M4 at the west and east edges and on M5 at the south edge. The
 north edge has none. Positions run from the lower left corner. These figures are read from the base
-revision's abstract by ``make handoff-base``, and the restart revision has the same pins.
+revision's abstract of release 1.5 by ``make handoff``, and the restart revision has the same pins.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -139,12 +157,12 @@ revision's abstract by ``make handoff-base``, and the restart revision has the s
    * - West
      - M4
      - 338
-     - 8.076 to 109.068
+     - 10.572 to 134.220
      - ``egress_*``
    * - East
      - M4
      - 390
-     - 3.084 to 72.012
+     - 20.844 to 170.796
      - ``lane_valid``, ``lane_data``
    * - South
      - M5
@@ -183,7 +201,7 @@ because the default via arrays break the spacing rules there.
 Static IR drop must stay within 3% of 0.7 V on each rail, from the chip's supply to the cells. The
 block's own drop, measured with the supply at its M8 pins, takes about half of that.
 
-.. list-table:: Static IR drop, base revision, 246.25 mW (release run of release 1.3, 5981ebb)
+.. list-table:: Static IR drop, base revision, 245.30 mW at TT (release 1.5 run, layout of 31edc45)
    :header-rows: 1
 
    * - Rail
@@ -191,18 +209,17 @@ block's own drop, measured with the supply at its M8 pins, takes about half of t
      - Share of 3%
      - Left to the chip
    * - VDD
-     - 1.43% (10.0 mV)
-     - 48%
-     - 1.57% (11.0 mV)
+     - 1.48% (10.3 mV)
+     - 49%
+     - 1.52% (10.7 mV)
    * - VSS
-     - 1.64% (11.5 mV)
-     - 55%
-     - 1.36% (9.5 mV)
+     - 1.56% (10.9 mV)
+     - 52%
+     - 1.44% (10.1 mV)
 
-The chip's grid must therefore hold its drop to the block's straps within 1.36% (9.5 mV) on VSS and
-1.57% on VDD at the block's 246.25 mW. The figures rest on 1.5 mW in each 32x46 and 3 mW in each
-128x64 register file, estimates beside the macros' own Liberty power. The restart revision's whole
-sign-off in the same run measured the same drop, 1.43% on VDD and 1.64% on VSS at 246.26 mW.
+The chip's grid must therefore hold its drop to the block's straps within what the table leaves to the
+chip on each rail. The figures rest on 1.5 mW in each 32x46 and 3 mW in each 128x64 register file,
+estimates beside the macros' own Liberty power. The restart revision's drop was not judged in release 1.5.
 
 Clocks
 ------
@@ -230,41 +247,46 @@ that delay as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``
 clock-to-output arcs include it, so a chip that times the views with propagated clocks sees it. With
 ideal clocks OpenSTA takes the clock tree path back out of those arcs.
 
-.. list-table:: Insertion delay of ``clk`` and ``reg_clk``
+.. list-table:: Insertion delay of ``clk`` and ``reg_clk``, full size
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
-     - Run, commit
+     - Run
    * - ``clk``, mean at the port registers
-     - 244.5 ps
-     - 148.6 ps
-     - release run, 5981ebb
+     - 247.6 ps
+     - 151.9 ps
+     - release 1.5 run, base sign-off, layout of 31edc45
+   * - ``reg_clk``, mean at the port registers
+     - 66.8 ps
+     - 38.2 ps
+     - the same
    * - ``clk``, clock tree path in the timing views, early to late
-     - 195.7 to 279.1 ps
-     - 121.2 to 177.2 ps
-     - base views, layout of 5981ebb
+     - 215.1 to 272.4 ps
+     - 134.1 to 161.4 ps
+     - release 1.5 base views, layout of 31edc45
    * - ``reg_clk``, clock tree path in the timing views, early to late
-     - 38.6 to 44.5 ps
-     - 24.2 to 28.1 ps
-     - base views, layout of 5981ebb
+     - 42.8 to 48.9 ps
+     - 27.4 to 31.2 ps
+     - the same
    * - ``clk``, clock tree path in the restart revision's views
-     - 195.7 to 279.1 ps
-     - 121.2 to 177.2 ps
-     - restart views, ECO of 5981ebb
+     - 215.1 to 272.9 ps
+     - 134.2 to 161.5 ps
+     - release 1.5 restart views, ECO of the 31edc45 base
    * - ``reg_clk``, clock tree path in the restart revision's views
-     - 38.7 to 44.6 ps
-     - 24.2 to 28.1 ps
-     - restart views, ECO of 5981ebb
+     - 42.8 to 49.0 ps
+     - 27.4 to 31.2 ps
+     - the same
 
 The view figures are at the smallest input slew in the tables. For example, with ideal wiring to the
 block and ``egress_valid`` launched on the same ``clk`` edge as the one at the block's pin, the fast
-view of 5981ebb asks for the input to stay 96.3 ps after that edge (135.0 ps in the slow view; the
-first entry of the pin's hold table), which the chip meets by clocking its sender later or by delaying
-the data. The tree is built from LVT buffers since release 1.3, and its mean latency at SS is 244.5 ps
-against release 1.2's 209.9 ps and release 1.1's 313.9 ps, so a chip balanced to older views must be
-balanced again.
+view of release 1.5's base asks for the input to stay 103.2 ps after that edge, and the slow view
+155.4 ps. Both are the first entry of the pin's hold table for a rising input. The chip meets this by
+clocking its sender later or by delaying the data. The tree is built from LVT buffers. The register
+files' clock pins are hung on it after it is built, and sign-off measured the spread of ``clk`` at the
+port registers as 16.0 ps at SS. The tree's mean latency at SS in the table above compares with
+244.5 ps in releases 1.3 to 1.4.1, so a chip balanced to older views must be balanced again.
 
 Resets
 ------
@@ -316,9 +338,9 @@ Test
      - 16
      - Chain outputs
 
-There are 16 chains of 1,146 or 1,147 flops (18,339 scan flops, the 46 spare flops among them),
-stitched by clock leaf once the clock tree stands, so that 433 of the hops between the 18,278 flops on
-``clk`` join flops of two leaves. One chain holds the ``reg_clk``
+In release 1.5's full-size base there are 16 chains of 1,146 or 1,147 flops (18,346 scan flops, the
+46 spare flops among them), stitched by clock leaf once the clock tree stands, so that 437 of the hops
+between the 18,285 flops on ``clk`` join flops of two leaves. One chain holds the 61 ``reg_clk``
 registers first and then ``clk`` registers, with one lockup latch on ``reg_clk`` between the two
 parts. In shift mode (``shift.sdc``) ``scan_en`` and ``scan_mode`` are 1 and both clocks come from the
 tester in phase at 100 MHz. The tester holds both resets released while it clocks. In function both
@@ -366,8 +388,9 @@ driver and a 5 fF load. The early budget of every port is 0.
      - 178 ps
      - 4 ns each way
 
-For example, at SS the block's ``clk`` registers see an edge 244.5 ps after the ``clk`` pin, so an
-``egress_data`` bit may reach its pin up to 445 ps after that, 689.5 ps after the edge at the pin.
+For example, at SS the full-size base's ``clk`` registers see an edge 247.6 ps after the ``clk`` pin
+(release 1.5 run), so an ``egress_data`` bit may reach its pin up to 445 ps after that, 692.6 ps after
+the edge at the pin.
 A lane output is valid at its pin 356 ps before the next edge at the block's registers, and that
 is the time the chip's path from the pin to its register has.
 
@@ -391,10 +414,10 @@ The base carries spare cells for changes through the metal and via masks alone
 (specification, Restart revision, Construction). Regions of them stand beside the register file and
 register port, the calendar and the lane FIFOs' pointer registers, and a sparse set of 17 stands at
 the centre of each cell of a four by three grid over the core. There are fifteen kinds
-(``flow/spare_kinds.txt``): the scan flop SDFHx1 in RVT, and in LVT INVx1, INVx2, BUFx4f, NAND2, NOR2,
+(``flow/spare_kinds.txt``), the scan flop SDFHx1 in RVT and, in LVT, INVx1, INVx2, BUFx4f, NAND2, NOR2,
 NAND3, NOR3, AND2, OR2, AND3, AOI22, OAI22, AO22 and XOR2. Spare gates have their inputs tied low at a
 tie cell per twelve spares and their outputs open. Spare flops are on the core clock's tree, except two
-on ``reg_clk`` beside the register port; their data inputs are tied and they are in the scan chains, so
+on ``reg_clk`` beside the register port. Their data inputs are tied and they are in the scan chains, so
 a flop put to use needs no change to the chains or the clock tree. The counts by region and kind, with
 their area and power, are in ``runs/2026-12-21-spare-plan.rst``.
 
@@ -426,10 +449,10 @@ restart revision like the full size, and the restart revision is again a metal-o
 compact base. Its views are in ``build/handoff/compact`` and ``build/handoff/compact_restart``, made
 and read back by ``make handoff`` as the full size's are (``make handoff-base handoff-restart
 OUTLINE=compact`` for these two alone). The compact views and the full-size views are different
-blocks: a chip takes one outline for all its groups, and its floorplan and timing follow that
+blocks. A chip takes one outline for all its groups, and its floorplan and timing follow that
 outline's abstract and Liberty.
 
-.. list-table:: Status of the compact revisions
+.. list-table:: Status of the compact revisions, release 1.5
    :header-rows: 1
    :widths: 12 38 22 28
 
@@ -438,19 +461,18 @@ outline's abstract and Liberty.
      - Run
      - Open
    * - Compact base
-     - ``SIGNOFF PASS oberalp_tx_compact: 29 passed`` under the release bars, and the project's layout,
-       scan and reset checks pass
-     - release 1.4.1, ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` at commit c321cc3
-       (``runs/2026-12-22-release-1.4.1-signoff.rst``)
-     - None of its own
+     - No verdict. Its release 1.5 sign-off run stopped after the gatesim check, before IR drop,
+       clocks and constraints were judged, and every check that it reached passed. The project's
+       layout, scan and reset checks pass
+     - release 1.5 run, layout of 31edc45, to be made again
+     - A whole sign-off run
    * - Compact restart
-     - ``SIGNOFF PASS oberalp_tx_compact_restart: 31 passed`` under the release bars, with
-       ``base_layers`` frozen and no cell added, moved, resized or removed, and the project's layout,
-       scan and reset checks pass
-     - the same run
-     - Setup at SS +21.7 ps, on a path through the restart's new logic
+     - release 1.5 run in progress
+     - release 1.5 run, ECO of the 31edc45 compact base
+     - The verdict of that run
 
-What differs from the full size is below; everything else in this document holds for both outlines.
+What differs from the full size is given below. The rules, budgets and views described above hold for
+both outlines, and the figures above are the full size's.
 The supply straps run as in the full size, 14 for each rail from x = 2.052 to 235.71 um. The context
 register files stand as two columns of seven in the middle of the block (x 118.9 to 133.0 um) instead
 of four columns, which a chip sees only through the abstract's obstructions.
@@ -465,15 +487,15 @@ of four columns, which a chip sees only through the abstract's obstructions.
    * - West
      - M4
      - 338
-     - 5.196 to 103.308
+     - 5.676 to 101.004
    * - East
      - M4
      - 390
-     - 2.316 to 70.668
+     - 2.412 to 70.860
    * - South
      - M5
      - 113
-     - 0.780 to 233.964
+     - 0.780 to 236.940
 
 .. list-table:: Clock and reset entries, compact outline, south edge, M5
    :header-rows: 1
@@ -483,18 +505,45 @@ of four columns, which a chip sees only through the abstract's obstructions.
    * - ``reg_rst_n``
      - 112.908
    * - ``rst_n``
+     - 113.004
+   * - ``clk``
      - 113.100
    * - ``reg_clk``
-     - 113.196
-   * - ``clk``
-     - 119.052
+     - 118.956
 
-The compact tree puts the register files' clock pins on leaves of their own, so its spread at the
-port registers is 10.1 ps at the worst corner (7.9 ps at SS), against 40.8 ps in the full size. The
-clock insertion that the compact timing views of release 1.4.1 give is 196.2 to 226.3 ps for ``clk`` at SS and 117.9 to
-138.9 ps at FF, and 41.5 to 48.8 ps and 26.5 to 30.8 ps for ``reg_clk``, all read from the views at
-the smallest input slew. A chip that balances its clock to the block takes these numbers for the
-compact outline.
+The pin figures are read from the compact base's abstract of release 1.5 by ``make handoff``, and the
+compact restart revision has the same pins. In this outline ``clk`` lies west of ``reg_clk``.
+
+The compact outline leaves the register files' clock pins on the clock net when the tree is built, so
+the tree builder gives each a leaf buffer of its own and balances it with the registers. The project's layout check measured the spread of ``clk`` at the
+registers as 11.2 ps at SS in the compact base and 17.2 ps in the full-size base (release 1.5 run).
+A chip that balances its clock to the block takes the compact outline's own insertion delays.
+
+.. list-table:: Insertion delay of ``clk`` and ``reg_clk``, compact outline
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk``, clock tree path in the timing views, early to late
+     - 175.1 to 210.6 ps
+     - 106.0 to 131.9 ps
+     - release 1.5 compact base views, layout of 31edc45
+   * - ``reg_clk``, clock tree path in the timing views, early to late
+     - 38.0 to 44.1 ps
+     - 23.3 to 27.3 ps
+     - the same
+   * - ``clk``, clock tree path in the compact restart revision's views
+     - 175.4 to 210.8 ps
+     - 106.2 to 131.9 ps
+     - release 1.5 compact restart views, ECO of the 31edc45 compact base
+   * - ``reg_clk``, clock tree path in the compact restart revision's views
+     - 38.0 to 44.2 ps
+     - 23.3 to 27.3 ps
+     - the same
+
+All view figures are at the smallest input slew. The compact outline's IR drop and mean clock arrival were not judged in release 1.5.
 
 Estimates
 ---------

@@ -43,7 +43,7 @@ Target                     Result
 ``restart-cones``          The two revisions' netlists compared cone by cone; fails unless the
                            units that the patch leaves alone have the same cells in both
 ``restart-unit``           The calendar's unit bench on the patched calendar, with no restart
-``restart-trace-compare``  Lane traces of the sustained workload against the first verified release
+``restart-trace-compare``  Lane traces of the sustained workload against release 1.5's RTL (f3f971c)
 ``restart-bench``          Every testbench run on the copy
 ``restart-spare-need``     What the change needs as a metal-only ECO, by spare kind and region,
                            counted on the routed base with no spare taken

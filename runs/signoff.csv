@@ -2,19 +2,19 @@ name,figure,value
 oberalp_tx,bench_coded_gbps,318.78
 oberalp_tx,bench_first_symbol_cycles,14
 oberalp_tx,bench_first_symbol_worst_cycles,29
-oberalp_tx,cell_area_um2,19558.4
+oberalp_tx,cell_area_um2,19595.9
 oberalp_tx,core_area_um2,44360.6
 oberalp_tx,die_area_um2,46200.4
-oberalp_tx,excepted_endpoints,4113
+oberalp_tx,excepted_endpoints,4125
 oberalp_tx,exceptions,20
-oberalp_tx,hold_slack_ns,0.010901
+oberalp_tx,hold_slack_ns,0.012628
 oberalp_tx,max_delays_ns,13.9556
 oberalp_tx,period_ns,0.8888
-oberalp_tx,power_mw,246.253
-oberalp_tx,setup_slack_ns,0.034256
-oberalp_tx,synth_cells,113479
-oberalp_tx,timed_endpoints,94618
-oberalp_tx,wire_length_um,1.12937e+06
+oberalp_tx,power_mw,245.297
+oberalp_tx,setup_slack_ns,0.039614
+oberalp_tx,synth_cells,113656
+oberalp_tx,timed_endpoints,94653
+oberalp_tx,wire_length_um,1.14362e+06
 oberalp_tx_compact,bench_coded_gbps,318.78
 oberalp_tx_compact,bench_first_symbol_cycles,14
 oberalp_tx_compact,bench_first_symbol_worst_cycles,29

@@ -421,3 +421,63 @@ compares later runs with.
      - the same figures as release 1.4; full-size DEF and GDS checksums equal to release 1.3's; 4 hours
        34 minutes, 21.9 GB
      - ``2026-12-22-release-1.4.1-signoff.rst``
+   * - Repaired RTL, compact outline with the overflow stop
+     - f3f971c, c1946c4
+     - global route, stopped
+     -
+     -
+     -
+     - 1
+     -
+     - 1 edge one track over at the staging channel (M5); an 11 um channel moved it to the encoder
+     - ``2026-12-23-release-1.5-signoff.rst``
+   * - Repaired RTL, full size, register files on the clock net, three floorplans
+     - f3f971c, c1946c4 to 8f2f9eb
+     - global route, then final
+     - +30.7 (router)
+     - 0
+     - +11.6 (router)
+     - 2, 2, 1
+     - 0
+     - 1 um gaps 2 edges, 2 um gaps 2, 2 um gaps and the crossing 1; final 9,248 added, 2,659 hold buffers, port skew 11.6 ps; layout check failed
+     - ``2026-12-23-release-1.5-signoff.rst``
+   * - Full-size trials against the hold buffers
+     - f3f971c, 8f2f9eb with the trial settings
+     - final, the router's figures
+     - +35.6, +26.5, +31.3
+     - 0
+     - +9.9, +10.6, +12.5
+     - 2, 1, 0
+     - 0
+     - HB cells freed 1,649 hold buffers; hold margin 10 ps 2,662; register files hung after the tree 1,516 and 7,813 added, port skew 17.2 ps
+     - ``2026-12-23-release-1.5-signoff.rst``
+   * - Release 1.5, full-size base, whole sign-off with ``--record``
+     - f3f971c, 31edc45 (testbench eff4ca5)
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +39.6
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 113,656 synthesized, 122,128 placed (7,813 added, 1,516 hold buffers); 245.30 mW; port skew 16.0 ps
+     - ``2026-12-23-release-1.5-signoff.rst``
+   * - Release 1.5, full-size restart and compact base, whole sign-offs side by side
+     - f3f971c, 31edc45
+     - killed for want of memory after 10 and 21 passed checks
+     -
+     -
+     -
+     -
+     -
+     - not signed off; ECO 0 added, moved, resized or removed, 112 spares; compact 8,133 added, 1,835 hold buffers
+     - ``2026-12-23-release-1.5-signoff.rst``
+   * - Release 1.5, compact restart, whole sign-off with ``--record``
+     - f3f971c with ``eco/restart-rtl.patch``, 31edc45
+     - sign-off, 29 checks passed, stopped in its planted faults
+     -
+     -
+     -
+     - 1 (base)
+     - 0
+     - ECO 0 added, moved, resized or removed; 108 spares (13 repeaters); 184 nets rerouted
+     - ``2026-12-23-release-1.5-signoff.rst``

@@ -432,18 +432,19 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - minor
      - The table gives 571 rows for the core and 587 for the die; the floorplan check holds the start
        to 59.5 to 60.5%
-     - Floorplan check: 60.11%
+     - Floorplan check: 60.13% on the release 1.5 build
    * - C2
      - Placement at a density of 0.70 has little room above the start once the channels are blocked
      - serious
      - One column a bank frees 32 um of the core's width; the 2 um gaps lie inside the macros' keep-outs
-     - Global placement ended at its overflow target; 62.4% final utilization
+     - Global placement ended at its overflow target; 62.8% final utilization on the release 1.5 build
    * - C3
      - The region east of the banks shrinks by 24% and the fold overflows global routing there
      - minor
      - Padding of three sites on the loop's cells; one column a bank
-     - Global routing ends with no edge over capacity; the busiest tile uses 54.9% of its horizontal
-       tracks (congestion map)
+     - Release 1.4.1's global routes ended with no edge over capacity, the busiest tile using 54.9% of
+       its horizontal tracks (congestion map). Release 1.5's end with one edge one track over, which
+       detailed routing closed
    * - C4
      - The crossing adds about 15% of the tracks across the columns, and the overflow moves to the
        mouths of the pin channels rather than going
@@ -466,12 +467,13 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - Static drop rises 1.23 times on average with the power density
      - minor
      - None
-     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%)
+     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%) in release 1.4.1's run at c321cc3; not judged in release 1.5
    * - C8
      - The 320-bit bus to the fold crosses the banks in the loop's cycle
      - minor
      - None
-     - Placed setup at SS +42.0 ps (release run at c321cc3); sign-off +34.0 ps at SS, hold +12.3 ps at FF
+     - Placed setup at SS +55.1 ps on the release 1.5 build, and sign-off's slack check met all 48 items
+       before its run was killed; release 1.4.1's run at c321cc3 read +34.0 ps at SS and +12.3 ps hold at FF
    * - C9
      - The staging columns have no crossing and 25% less open core beside them
      - minor
@@ -508,7 +510,8 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - The 11.3 um strip below the banks holds the clock root, resets, register port and calendar control
      - minor
      - None
-     - Setup and hold as C8; no edge over capacity; ``clk`` latency 240.1 ps at SS (full size 244.5)
+     - Setup and hold as C8; global routing as C3; ``clk`` latency 240.1 ps at SS in release 1.4.1's run
+       (full size 244.5)
    * - D5
      - Spare windows near the banks keep only slivers, and the grid's west column lands on the staging
        macros
@@ -542,7 +545,7 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
        2.6 M7 straps cross the pair
      - serious
      - None
-     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%)
+     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%) in release 1.4.1's run at c321cc3; not judged in release 1.5
    * - D11
      - A base closed at zero overflow leaves the metal-only restart little room
      - minor

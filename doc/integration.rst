@@ -22,8 +22,10 @@ into a chip in place of the base's.
 This document describes release 1.5. All four configurations, the full-size base ``oberalp_tx`` and
 restart ``oberalp_tx_restart`` and the compact base ``oberalp_tx_compact`` and restart
 ``oberalp_tx_compact_restart``, were laid out again from synthesis on the layout inputs of commit
-31edc45. Each was judged by one whole sign-off run with ``--record``, which writes the run's figures to
-``runs/signoff.csv`` and compares none, so the record check does not apply. The runs were not made
+31edc45. Each was to be judged by one whole sign-off run with ``--record``, which writes the run's figures to
+``runs/signoff.csv`` and compares none. Only the full-size base's run ended, with SIGNOFF PASS; the
+others were killed for want of memory or stopped, so those three configurations are not signed off in
+release 1.5. The runs were not made
 under the ``--release`` bars. The sign-off runs are recorded in
 ``runs/2026-12-23-release-1.5-signoff.rst``. The views of all four were written by ``make handoff``
 from the same build and read back (Views, below). A chip takes the base, or the restart revision where
@@ -467,7 +469,7 @@ outline's abstract and Liberty.
      - release 1.5 run, layout of 31edc45, to be made again
      - A whole sign-off run
    * - Compact restart
-     - release 1.5 run in progress
+     - release 1.5 run stopped in its planted faults, no verdict
      - release 1.5 run, ECO of the 31edc45 compact base
      - The verdict of that run
 

@@ -602,7 +602,7 @@ width instead of 46.3. Each column parts after its lower four macros at the cros
 131.6 um high, centred with 11.3 um above and below. The staging column of three is 104.8 um.
 
 The pins keep their edges. The 338 egress pins take about 98 um of the 158.5 um west edge, the 390 lane
-pins about 54 um of the east edge, and the 113 pins of the south edge keep the clock and reset entries
+pins about 68 um of the east edge, and the 113 pins of the south edge keep the clock and reset entries
 within 6 um of its middle. The grid is the full size's, which now carries the same power over 18% less
 area (6.5 mW per 1,000 um2 instead of 5.3). Global placement aims at a density of 0.70 instead of
 0.62, and the parity loop's cells are padded by three sites instead of two, which spreads the fold over

@@ -267,8 +267,12 @@ were seen in the first sign-off run of this testbench, and both were mended befo
 
 For this record ``make bench``, ``make unit``, ``make restart-bench`` (all sixteen runs pass) and
 ``make trace-compare`` were run at ca95b9e, with the function sign-off below. The four-state
-simulator's runs (``make bench-poppy``), sign-off's gate-level runs and the restart revision's
-sign-off were not run.
+simulator's runs of the testbench were not run. Release 1.5's whole sign-off runs then ran the bench
+on the RTL and on the netlists (``runs/2026-12-23-release-1.5-signoff.rst``). The full-size base's run,
+with the testbench of eff4ca5, passed bench (16 of 16 items) and gatesim (24 of 24). The compact base's
+run, with the testbench of 9f6bc4f, passed bench, coverage, mutants and gatesim before it was killed
+for want of memory. The compact restart revision's run passed bench, coverage, mutants and gatesim and was stopped in its
+planted faults.
 
 The saturated lines add about 2 s of CPU to ``resume`` at -O0, and the other three tests add under a
 second each to their runs. In sign-off's build ``resume`` takes 0.55 s, ``credits`` 0.33 s, ``errors``

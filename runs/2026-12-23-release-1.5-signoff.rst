@@ -1,5 +1,5 @@
 Release 1.5: transmit-path repairs, all four configurations laid out again, the full-size base signed off
-========================================================================================================
+=========================================================================================================
 
 Release 1.5 is commit d25e6a2: the RTL repairs of ca676f6, a2ca5ec and f3f971c, the testbench of
 9f6bc4f with a test of each, and the layout inputs (constraints, flow and its settings, synthesis

@@ -45,19 +45,22 @@ lane-underrun flag stays clear.
    * - ``credits``
      - Enable in the first cycle after reset, back-to-back 77-, 80- and 81-byte frames spending every
        credit, disable and enable in mid-traffic in the documented order, a map change while idle. Ends
-       with five ports enabled in one write and a 1518-byte frame sent on port 2's first credits
+       with 38 cases of a 1518-byte frame sent on one port's first credits after every used port of the
+       map is enabled in one write
    * - ``errors``
      - ``egress_error``, beats to a disabled and an unused port, a credit overrun, a late beat. Ends with
-       frames that run dry at positions 2 and 3 of slot 15 with the next frame waiting
+       frames that run dry at positions 2 and 3 of slot 15 with the next frame waiting, on two 50GbE and
+       two 100GbE ports at marker spacings 2 and 3
    * - ``markers``
      - Short marker spacing at both speeds, and a spacing written during traffic
    * - ``stagger``
      - Ports enabled at different times under three maps; 425 words in every 576 cycles, lane n equal to
        lane 0 delayed by 96n cycles, no underrun
    * - ``resume``
-     - Six 50GbE ports saturated with 1518-byte frames and measured against line rate. Then a port
+     - Six 50GbE ports saturated with 1518-byte frames and measured against line rate, then 1518-byte
+       frames on 50GbE port 3 whose waited beats come 64 and 63 cycles after their credits. A port
        disabled in mid-frame and enabled again resumes its codeword and ends the cut frame (1518 bytes)
-       with an error block
+       with an error block. The same under map 001 with 100GbE port 0
    * - ``registers``
      - Every register, reset values, write 1 to clear, counters and saturation, refused map write,
        unused addresses
@@ -105,8 +108,8 @@ The check does not rely on that policy. At every edge, a frame under way whose p
 marked as waited. A beat of a frame that has not waited must be accepted no later than k cycles after
 the first, and a beat of a waited frame no later than 64 cycles after the edge that counted its credit,
 or the run fails with ``sender broke the beat rule``. Frames with a deliberate late beat or a credit
-overrun are left out. In the runs the later beats of waited frames came at most 25 cycles after their
-credits (``resume``) and 30 cycles (``workload``). The check fails on two scratch copies of the sender
+overrun are left out. Apart from the lagged cases below, the later beats of waited frames came at most
+25 cycles after their credits (the saturated lines of ``resume``) and 30 cycles (``workload``). The check fails on two scratch copies of the sender
 in the ``resume`` run, one that serves a waited frame only once its credit is 70 cycles old and one that
 skips the running frame's beat in every fifth cycle:
 
@@ -114,6 +117,21 @@ skips the running frame's beat in every fifth cycle:
 
    CHECK FAILED at cycle 271: sender broke the beat rule on port 0, beat 24, 71 cycles after its credit
    CHECK FAILED at cycle 182: sender broke the beat rule on port 0, beat 5, 6 cycles after the first
+
+For the egress rule's bound, the sender can also hold every later beat of a waited frame until the
+edge that counted its credit lies a set number of cycles back. It then starts a new frame on any
+credit, so that each frame after the first waits early. ``resume`` runs it at 64 and 63 cycles. The
+paced sender of ``credits`` sends each beat a set number of cycles after its credit's edge, the first
+beat on the first credit. Both count the beats that came exactly at their lag, and a case fails when
+fewer came than its frames should give. The beat-rule check accepts both senders at 64 cycles. It
+fails at 65, and the count fails when the lag is not kept, on scratch copies of the testbench at
+b8bacca (``resume`` with the sender held to 65 cycles, and both senders made to ignore their lag):
+
+::
+
+   CHECK FAILED at cycle 4808: sender broke the beat rule on port 3, beat 23, 65 cycles after its credit
+   CHECK FAILED at cycle 5856: port 3: only 0 beats came 64 cycles after their credits
+   CHECK FAILED at cycle 311: map 001, port 0: 0 of 37 beats came 1 cycles after their credits
 
 Wherever a run takes the longest frame, 50GbE ports now carry 1518 bytes as 100GbE ports do (the cut
 frame of ``resume``). The mixed lengths already reached 1518 bytes on every port. The disable trials of
@@ -125,7 +143,8 @@ Transmit repairs
 Four tests answer the repairs of the transcoder (ca676f6), the gap after a dry frame (a2ca5ec), the
 start readiness (f3f971c) and the egress rule. Each was run with this testbench on the RTL of the commit
 before its repair, built in a scratch folder, and on the RTL of f3f971c, which later commits leave
-unchanged.
+unchanged. The cases of the last four rows, added at e45f40e to b8bacca, were run in the same way with
+the testbench of b8bacca.
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +164,40 @@ unchanged.
      - ``resume``
      - Depends on the sender (table below)
      - 99.42% to 99.86%
-   * - Port map 2, ``PORT_ENABLE`` written 0x37 in one access after a core reset, one 1518-byte frame to
-       100GbE port 2, each beat driven in the cycle in which a credit for port 2 shows and accepted at
-       the edge that ends it, the first on the first credit: the frame arrives whole
+   * - After a core reset, every used port of the map enabled in one ``PORT_ENABLE`` write and one
+       1518-byte frame sent to one port, the first beat on its first credit and each later beat accepted
+       1 or 2 cycles after the edge that counted its credit. Every 100GbE port of port maps 1 to 7, and
+       50GbE ports 5, 2 and 1 under maps 0, 1 and 6 (30 cases). Each frame arrives whole with its
+       terminate block
      - ``credits``
-     - a2ca5ec: starts in slot 4 of codeword 0 and ends after 400 bytes with an error block
-     - Starts in slot 0 of codeword 2 and arrives whole with its terminate block
-   * - 50GbE port 0 at marker spacing 2, a frame of 100 to 280 bytes whose last beat comes 20 to 60
-       cycles late and a frame of 60 to 260 bytes right behind it, until the error block has fallen at
-       position 2 and at position 3 of slot 15 with the next frame starting in slot 0 of the next
-       codeword: at least two idle blocks between
+     - a2ca5ec: the three 100GbE ports that are alone in their map (port 0 under map 1, 2 under map 2,
+       4 under map 4) start in slot 4 of codeword 0 and end after 240 to 520 bytes with an error
+       block, at both lags. The other 24 cases arrive whole
+     - All 30 whole, started between slot 10 of codeword 0 and slot 1 of codeword 2
+   * - As above, with each later beat accepted exactly 64 cycles, and then 63, after the edge that
+       counted its credit. 100GbE port 0 and 50GbE port 2 under map 1, 100GbE port 4 and 50GbE port 1
+       under map 6 (8 cases)
+     - ``credits``
+     - a2ca5ec: all eight end after their first beat (40 bytes) with an error block
+     - All 8 whole, with 37 beats of each at the lag
+   * - 1518-byte frames on one port while the others are quiet, each started on the credits at hand,
+       and every later beat of a waited frame accepted exactly 64 cycles, and then 63, after the edge
+       that counted its credit. 50GbE port 3 under map 0 (four frames at each lag) and 100GbE port 0
+       under map 1 (five). Every frame arrives whole
+     - ``resume``
+     - a2ca5ec: one of the five 100GbE frames at 64 cycles ends after 160 bytes with an error block.
+       The 50GbE frames arrive whole
+     - All whole, with 102 and 99 beats at the lag on port 3 and 88 and 66 on port 0
+   * - A frame of 100 to 280 bytes whose last beat comes 10 to 60 cycles late and a frame of 60 to 260
+       bytes right behind it, until the error block has fallen at position 2 and at position 3 of slot
+       15, and once each before a codeword with and without a marker group, with the next frame in
+       that codeword's first slot that takes blocks: at least two idle blocks between. 50GbE port 0 and
+       100GbE port 2 at marker spacing 2, 50GbE port 1 and 100GbE port 4 at spacing 3
      - ``errors``
-     - ca676f6: one idle block after position 2, none after position 3
-     - Two idle blocks after both, reached in trials 4 and 3 of five
+     - ca676f6: one idle block after position 2 on every port, and none after position 3 on ports 0
+       and 2, each time before a marker group. Ports 1 and 4 met position 3 only before codewords
+       without markers, where the gap held
+     - Two idle blocks or more on every port, in 5, 15, 11 and 23 trials
 
 The failing lines before each repair were:
 
@@ -167,13 +207,30 @@ The failing lines before each repair were:
    CHECK FAILED at cycle 83: transcoded block 1 of codeword 0 has header 00000 and bits 8 to 5 1, expected 00000 and e
    ff55173, workload (every run fails alike, on the first port to send):
    MISMATCH port 4 codeword 0: terminate block outside a frame
-   a2ca5ec, credits:
-   CHECK FAILED at cycle 109: port 2 frame 1653 (1518 bytes,    good) received as 400 bytes with an error block
-   ca676f6, errors:
-   MISMATCH port 0 codeword 6: gap of 0 idle characters before a start block
-   CHECK FAILED at cycle 4277: frame dry at position 3 of slot 15: 0 idle blocks before the next start block, expected 2 or more
-   MISMATCH port 0 codeword 16: gap of 8 idle characters before a start block
-   CHECK FAILED at cycle 5440: frame dry at position 2 of slot 15: 1 idle blocks before the next start block, expected 2 or more
+   a2ca5ec, credits (the first of the six cut frames at lags 1 and 2, and of the eight at 64 and 63):
+   CHECK FAILED at cycle 107: port 0 frame 1653 (1518 bytes,    good) received as 400 bytes with an error block
+   CHECK FAILED at cycle 80: port 0 frame 1683 (1518 bytes,    good) received as 40 bytes with an error block
+   a2ca5ec, resume:
+   CHECK FAILED at cycle 9364: port 0 frame 329 (1518 bytes,    good) received as 160 bytes with an error block
+   CHECK FAILED at cycle 10067: port 0: 4 of 5 frames whole with waited beats 64 cycles after their credits
+   ca676f6, errors (the first failure on each port):
+   MISMATCH port 0 codeword 10: gap of 0 idle characters before a start block
+   CHECK FAILED at cycle 4722: frame on port 0 dry at position 3 of slot 15: 0 idle blocks before the next start block, expected 2 or more
+   MISMATCH port 2 codeword 14: gap of 8 idle characters before a start block
+   CHECK FAILED at cycle 8211: frame on port 2 dry at position 2 of slot 15: 1 idle blocks before the next start block, expected 2 or more
+   MISMATCH port 1 codeword 12: gap of 8 idle characters before a start block
+   CHECK FAILED at cycle 10517: frame on port 1 dry at position 2 of slot 15: 1 idle blocks before the next start block, expected 2 or more
+   MISMATCH port 4 codeword 15: gap of 8 idle characters before a start block
+   CHECK FAILED at cycle 15445: frame on port 4 dry at position 2 of slot 15: 1 idle blocks before the next start block, expected 2 or more
+
+The trials' own check, that each target was reached, fails on a scratch copy whose dry frames never
+hold their last beat, and the first-credit cases' check that the frame waited fails on a scratch copy
+of the paced sender that never marks its frame as waited:
+
+::
+
+   CHECK FAILED at cycle 12681: dry frames on port 0 reached position 2 of slot 15 0 times and position 3 0 times, 0 times before a marker group and 0 times before a codeword without one, each needed once
+   CHECK FAILED at cycle 311: map 001: the long frame to port 0 never waited for a credit
 
 The saturated lines count, over 3000 cycles after a ramp of 600, the blocks of each port that carry
 frames: start, data and terminate blocks and the least gap after each frame (one idle block after a
@@ -204,16 +261,22 @@ the design:
 
 The new sender starts every frame with the port's whole allowance at hand, which always meets the start
 readiness, so the saturated lines give the same figures with and without it. The start readiness is
-held by the five-port enable alone.
+held by the first-credit cases of ``credits`` and by the 100GbE frames at 64 cycles in ``resume``.
+On a2ca5ec, 14 of the 38 first-credit cases fail (table above). The 100GbE ports that share their
+map with another 100GbE port see one credit in three or four cycles after the enable, and they
+arrive whole on a2ca5ec at lags 1 and 2, as do the 50GbE ports.
 
 The dry-frame trials place each offer from the trials before it. The error block falls 5k + 1 blocks
-after the start block, where k is the number of beats before the late one, and the lane moves by one
-block in 1.44 cycles. Each trial therefore aims at block 78 or 79 of a codeword (position 2 or 3 of
-slot 15) from the shift that the last dry trial showed. The hold is 6 cycles a beat before the late one
-plus a lead, which grows by 3 cycles after a frame that did not run dry and shrinks by one after a gap
-of more than three idle blocks, so that the next frame is at hand when the gap ends. At most 60 trials
-are made. The specification makes the gap after a dry frame exact only as a least gap: a next frame
-that is still arriving starts at position 2 of slot 0, so the trials require two idle blocks or more.
+after the start block, where k is the number of beats before the late one, and a 50GbE lane moves by
+one block in 1.44 cycles (a 100GbE pair in 0.72). Each trial therefore aims at block 78 or 79 of a
+codeword (position 2 or 3 of slot 15) from the shift that the last dry trial showed. The hold is 6
+cycles a beat before the late one at 50GbE and 3 at 100GbE, plus a lead, which grows by 3 cycles after
+a frame that did not run dry and shrinks by one after a gap of more than three idle blocks, so that
+the next frame is at hand when the gap ends. Until a port has met both kinds, the aim skips codewords
+whose successor is of the kind already met, with markers counted from codeword 0 at the written
+spacing. At most 60 trials are made on each port. The specification makes the gap after a dry frame
+exact only as a least gap: a next frame that is still arriving starts at position 2 of slot 0, so the
+trials require two idle blocks or more.
 
 The known answer takes lane 0's first nine words from the line-side process, as the receivers take
 them. Sign-off's mutant build, which simulates the RTL as synthesis reads it, schedules the bench
@@ -277,6 +340,42 @@ planted faults.
 The saturated lines add about 2 s of CPU to ``resume`` at -O0, and the other three tests add under a
 second each to their runs. In sign-off's build ``resume`` takes 0.55 s, ``credits`` 0.33 s, ``errors``
 0.27 s and ``latency`` 3.2 s.
+
+The cases added at e45f40e to b8bacca lengthen three runs. Both columns below come from ``make bench``
+on the same shared machine, at 63ca758 and at 4d40184. All twelve runs took 135.8 s and 135.1 s of
+CPU, since the two largest runs move by a few seconds from one run to the next. The three runs grew by
+7.0 s together, about 5% of the whole. In sign-off's build at 4d40184 ``credits`` takes 0.48 s,
+``errors`` 0.23 s and ``resume`` 0.27 s, and the twelve runs 11.9 s against the bar of 40 s.
+
+.. list-table:: Runs lengthened by the new cases, make bench, C++ at -O0
+   :header-rows: 1
+
+   * - Run
+     - Cycles at 63ca758
+     - CPU seconds
+     - Cycles at 4d40184
+     - CPU seconds
+   * - ``credits``
+     - 7,562
+     - 1.9
+     - 21,040
+     - 6.2
+   * - ``errors``
+     - 4,481
+     - 1.1
+     - 15,004
+     - 2.9
+   * - ``resume``
+     - 9,076
+     - 2.3
+     - 13,035
+     - 3.1
+
+At 4d40184 ``make bench`` (12 of 12 runs pass), ``make unit``, ``make restart-bench`` (16 of 16) and
+``signoff run signoff/oberalp_tx.toml --only lock,design,bench`` (lock, design and bench pass, bench 16
+of 16 items) were run. The new cases found no fault in the RTL of f3f971c, so no run was set apart.
+``make trace-compare``, the four-state simulator's runs, coverage and mutants were not run for this
+change.
 
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
@@ -413,21 +512,32 @@ Gaps
   just below it and no clear after it.
 - A frame shorter than 60 bytes, which the interface forbids, stalls its port.
 - The saturated lines pass on the RTL without the start readiness, since the sender starts every frame
-  with the port's whole allowance. Only the five-port enable holds that repair, and only for 100GbE
-  port 2 under port map 2 with a sender that answers each credit in its own cycle. A sender one cycle
-  slower also fails on a2ca5ec (400 bytes as well), and no other pacing or 50GbE port is tried.
-- The sender's policy keeps a waited frame's beats within 30 cycles of their credits, so no run comes
-  near the 64-cycle bound of the egress rule. The block's margin for a sender at that bound (Frame stage
-  in the specification) is argued there, not tested: a frame that ran dry under such a sender would
-  fail the receiver, but no run makes one.
+  with the port's whole allowance. The first-credit cases of ``credits`` hold that repair at lags 1,
+  2, 63 and 64 under every map with a 100GbE port. Lags 3 to 62 are not tried, and the other ports
+  send nothing while the frame waits, so no case has other traffic on the bus or in the calendar then.
+  At lags 1 and 2 only the three 100GbE ports that are alone in their map fail without the repair.
+  The other 24 cases there would pass on a2ca5ec as well.
+- The sender's policy keeps a waited frame's beats within 30 cycles of their credits. Only the lagged
+  cases of ``resume`` and ``credits`` come to the 64-cycle bound, on one port at a time with the
+  others quiet, since a beat delayed by another port's beat would break the rule. The margin that
+  Frame stage in the specification argues for that bound is therefore not met while other ports load
+  the calendar and the bus, and only 1518-byte frames are sent at the bound.
+- The paced sender of ``credits`` marks its frame as waited from the second beat on, without the
+  bench's own test of the credits it holds. That is right in every case, because three or more ports
+  share the first credits and the frame's second credit comes at least three cycles after its first.
+  A case with fewer ports enabled would need the test.
 - The beat-rule check counts a credit from the edge before the one at which the sender samples
   ``egress_credit_valid``, as the interface's Credits section puts it. The check's own failures were
   shown on scratch copies of the sender, not on a copy of the RTL.
-- The dry-frame trials aim each offer from the trials before it. They met both positions in five
-  trials at f3f971c and in nine at ca676f6, with at most 60 allowed, so a change to start positions or
-  pipeline timing can make them take longer or miss, and the run then fails. They run on 50GbE port 0
-  at marker spacing 2 only, with the dry frame's last beat late, since only then can the next frame be
-  waiting when the gap ends. A 100GbE port's slot 15 is not tried.
+- The dry-frame trials aim each offer from the trials before it. At b8bacca they met their targets in
+  5, 15, 11 and 23 trials on the four ports, with at most 60 allowed on each, so a change to start
+  positions or pipeline timing can make them take longer or miss, and the run then fails. They run
+  with the dry frame's last beat late, since only then can the next frame be waiting when the gap
+  ends. Marker spacing 1 and ports 3 and 5 are not tried.
+- Before a codeword without markers, the next frame started at position 2 of slot 0 in every hit, as
+  a frame still arriving does, so the least gap held there by the start position alone. The RTL
+  before the gap repair passed all those hits and failed only before marker groups. A next frame whole
+  at hand when slot 0 of a codeword without markers comes is not reached.
 
 Mutants
 -------

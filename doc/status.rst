@@ -28,11 +28,11 @@ restart revision is the same metal-only ECO on the compact base.
    * - ``oberalp_tx_restart``
      - restart
      - full size
-     - not signed off in release 1.5 (sign-off run killed for want of memory); signed off in release 1.4.1
+     - signed off, release 1.5.1
    * - ``oberalp_tx_compact``
      - base
      - compact, 237.762 by 158.49 um (37,683 um2, at most 37,800), from 60.13% starting utilization
-     - not signed off in release 1.5 (sign-off run killed for want of memory); signed off in release 1.4.1
+     - signed off, release 1.5.1
    * - ``oberalp_tx_compact_restart``
      - restart
      - compact
@@ -50,21 +50,27 @@ a test of each, which fails on the RTL before its repair (verification document)
 detailed routing takes the flow's margins (cc0383f), and the full size's floorplan has 2 um macro gaps
 and the context crossing of the compact outline (8f2f9eb, 31edc45).
 
-All four configurations were laid out again from synthesis on the layout inputs of 31edc45, which no
-later commit changes, and the project's floorplan, layout, scan and reset checks passed on all four
-layouts. ``make handoff`` wrote and read back the views of all four from the same build. Each
-configuration was then to be judged by one whole sign-off run with ``--record``
-(``runs/2026-12-23-release-1.5-signoff.rst``). The full-size base's run ended with ``SIGNOFF PASS
-oberalp_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
-The compact restart revision's run passed every check up to its planted faults and was stopped
-before they ended. The runs of the full-size restart revision and the compact base went side by side and were
-killed for want of memory, after 10 and 21 of their checks had passed, and there was no time to run
-them again, so those two configurations are not signed off in release 1.5. Release 1.4.1 (c321cc3)
-holds their last signed-off layouts, with the first verified release's transcoder.
+All four configurations were laid out from synthesis on the layout inputs of 31edc45, which no later
+commit changes, and the project's floorplan, layout, scan and reset checks passed on all four layouts.
+``make handoff`` wrote and read back the views of all four from the same build. Release 1.5 signed
+off the full-size base (``SIGNOFF PASS oberalp_tx: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, ``runs/2026-12-23-release-1.5-signoff.rst``). Its other runs were
+killed for want of memory or stopped.
 
-The full-size base's run renewed its rows of ``runs/signoff.csv``, so sign-off's ``record`` bar, which compares the figures with
-that file, was not applied to them. Every recorded figure moved by less than the bar's 2% from
-release 1.4.1's record.
+Release 1.5.1 keeps that RTL and those layout inputs, adds the testbench cases of e45f40e to b8bacca,
+and judges the other configurations by one whole run each, one at a time, from a new build that
+repeats release 1.5's layouts (``runs/2026-12-23-release-1.5.1-signoff.rst``)::
+
+    SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The restart run judged the testbench of 63ca758 and the compact run that of f0700fc. The compact
+restart revision's run is the last of the three. Release 1.4.1 (c321cc3) holds its last signed-off
+layout, with the first verified release's transcoder.
+
+Each run renewed its configuration's rows of ``runs/signoff.csv`` (``--record``), so sign-off's
+``record`` bar, which compares the figures with that file, was not applied. The full-size restart's
+setup slack at SS moved from release 1.4.1's +34.1 ps to +15.5 ps, more than that bar's 2%.
 
 ``RELEASES.rst`` lists every release and freeze with its commit and verdicts. Releases up to 1.4.1 carry
 the first verified release's transcoder and still build from their commits.
@@ -72,8 +78,8 @@ the first verified release's transcoder and still build from their commits.
 Targets and results
 -------------------
 
-Every figure below comes from the release 1.5 sign-off run of its configuration, or from the project's
-check that its row names, on the build of 31edc45.
+Every figure below comes from the release 1.5 or 1.5.1 sign-off run of its configuration, or from the
+project's check that its row names, on a build of 31edc45.
 
 There is one level, so flat timing across a hierarchy does not apply. The register files have typical
 timing views only, so every figure that rests on them (setup, hold, power and IR drop) is an estimate
@@ -173,9 +179,9 @@ Base revision
 Restart revision
 ~~~~~~~~~~~~~~~~
 
-The restart revision's sign-off run of release 1.5 was killed after 10 checks had passed (lock,
-size, structure, placement, design, grid, crossings, frozen, parasitics and electrical),
-so its slack, power, IR drop, DRC, LVS, bench, mutants and faults were not judged in release 1.5.
+``oberalp_tx_restart`` was signed off by its own whole run of release 1.5.1
+(``SIGNOFF PASS oberalp_tx_restart: 30 passed``), on the testbench of 63ca758. Rows without a figure
+of their own are those of the base, whose cells and places the ECO keeps.
 
 .. list-table::
    :header-rows: 1
@@ -187,42 +193,74 @@ so its slack, power, IR drop, DRC, LVS, bench, mutants and faults were not judge
    * - Cells added, moved, resized and removed by the ECO
      - 0 each
      - 0 each. 112 spares rewired (15 of them as repeaters), 6 base cells disconnected and tied, 199
-       nets rerouted
-     - ECO log
+       nets rerouted by the ECO's count (223 by sign-off's)
+     - ECO log, sign-off
    * - Frozen base layers, ports, pins, pin order, outline and clock tree
      - unchanged
      - unchanged (0 changes in each)
-     - sign-off's ``frozen`` check, before the run was killed
+     - sign-off
+   * - Setup at SS, TT and FF, and shift setup at SS
+     - no negative slack
+     - +15.5 ps, +195.8 and +250.2, shift +534.4. Estimate
+     - sign-off
+   * - Hold at FF, TT and SS
+     - no negative slack
+     - +12.7 ps, +19.3 and +35.8. Estimate
+     - sign-off
+   * - Power at the sustained workload, TT
+     - as the base
+     - 245.30 mW. Estimate
+     - sign-off
+   * - Static IR drop, VDD and VSS
+     - at most 3%
+     - 1.48% and 1.56%. Estimate
+     - sign-off
    * - Slew, capacitance and fanout
      - within the limits
-     - 13 of 13 items passed
-     - sign-off's ``electrical`` check, before the run was killed
+     - passed, worst slew 258 ps of 320 on a spare AND gate's input
+     - sign-off
    * - Equivalence with the patched RTL
      - proved
-     - proved by the equivalence step
-     - ``make restart-equivalence``
+     - 18,335 registers, 428 outputs and 2,214 register-file inputs proved equal to the synthesized
+       netlist, and proved by the equivalence step
+     - sign-off, ``make restart-equivalence``
+   * - Restart's first word after the command (``bench_restart_first_word_cycles``)
+     - at most 18 cycles
+     - 17 cycles
+     - sign-off
+   * - Planted faults in the restart logic
+     - each caught
+     - 3 of 3 caught
+     - sign-off
    * - Lane traces with no restart written, against release 1.5's RTL (f3f971c)
      - identical
      - 2,180 cycles equal
      - ``make restart-trace-compare``
    * - Clock tree, port registers
-     - goal at most 34.4 ps
-     - 17.4 ps at SS, 10.4 ps at FF
-     - layout check
-   * - Setup, hold, power, IR drop, DRC, LVS, bench, mutants and faults
-     - as the base
-     - not judged in release 1.5
-     - 
+     - at most 44.4 ps, goal 34.4 ps
+     - 16.2 ps at SS by sign-off, 17.4 ps by the layout check
+     - sign-off, layout check
+   * - DRC, LVS
+     - clean
+     - 0 violations, LVS passed (123,037 nets)
+     - sign-off
+   * - Coverage, lines and branches, and mutants caught, all and control
+     - 90%, 85% and 70%
+     - 98.6% and 97.7%, 30 of 30 and 19 of 20
+     - sign-off
+
+The worst setup path at SS runs from a spare flop that holds restart state
+(``spare_register_file_sdfh_8``) to ``u_distributor.lane_fifo[5].read_half[9]``, through the ECO's
+repeaters. At +15.5 ps it meets the limit but not the base's goal of +25 ps, which the restart
+revision's configuration does not carry. Release 1.4.1's restart had +34.1 ps.
 
 Compact outline
 ~~~~~~~~~~~~~~~
 
 The limits are the full size's but for the die area.
 
-The compact base's sign-off run of release 1.5 was killed after 21 checks had passed, among them
-slack (48 of 48 items), electrical, corners, power, routing, DRC, LVS, bench, coverage, mutants and
-gatesim. Its rtl, clocks, sdc, constrained, exceptions, ir and goals checks did not run, and the run
-wrote no report, so its figures are those of the project's checks.
+``oberalp_tx_compact`` was signed off by its own whole run of release 1.5.1 (``SIGNOFF PASS
+oberalp_tx_compact: 28 passed``), on the testbench of f0700fc.
 
 .. list-table:: ``oberalp_tx_compact``
    :header-rows: 1
@@ -231,10 +269,23 @@ wrote no report, so its figures are those of the project's checks.
      - Limit
      - Measured
      - Run
-   * - Setup and hold at every corner
-     - no negative slack
-     - all 48 slack items met. Estimate
-     - sign-off's ``slack`` check, before the run was killed
+   * - Setup at SS, TT and FF, and shift setup at SS
+     - no negative slack, goal +25 ps at SS
+     - +42.3 ps, +199.7 and +245.4, shift +672.5. Estimate
+     - sign-off
+   * - Hold at FF, TT and SS
+     - no negative slack, goal +10 ps at FF
+     - +12.4 ps, +19.0 and +36.0. Estimate
+     - sign-off
+   * - Power at the sustained workload, TT
+     - goal no higher than 248.2 mW
+     - 245.77 mW, of which clock network 10.06, registers 28.26, combinational logic 53.49,
+       register files 153.96. Estimate
+     - sign-off
+   * - Static IR drop, VDD and VSS
+     - at most 3%
+     - 1.44% (10.1 mV) and 1.63% (11.4 mV). Estimate
+     - sign-off
    * - Placed setup at SS, before the clock tree
      - goal no worse than -44 ps
      - +55.1 ps, no failing end. Estimate
@@ -266,9 +317,10 @@ wrote no report, so its figures are those of the project's checks.
        every kind in every region holds at least twice that
      - ``make restart-spare-need OUTLINE=compact`` and the ECO log
    * - Clock tree, port registers
-     - goal at most 34.4 ps
-     - port skew 11.2 ps at SS, 11.0 ps at FF
-     - layout check
+     - at most 44.4 ps, goal 34.4 ps
+     - port skew 11.6 ps at SS by sign-off (11.2 ps by the layout check), slew 29.6 ps, ``clk``
+       latency 212.3 ps at SS
+     - sign-off, layout check
    * - Scan chains
      - balanced within one flop, shift check
      - 16 chains of 1,146 to 1,147 flops, 18,346 scan flops. Shift and reset checks pass
@@ -277,14 +329,18 @@ wrote no report, so its figures are those of the project's checks.
      - at most 35%
      - 3.7%
      - layout check
-   * - DRC, LVS, power, bench, coverage, mutants, gate-level runs
-     - as the full size
-     - passed
-     - sign-off, before the run was killed
-   * - Static IR drop and the timing audits
-     - as the full size
-     - not judged in release 1.5
-     - 
+   * - DRC, LVS
+     - clean
+     - 0 violations, LVS passed (123,257 nets)
+     - sign-off
+   * - Coverage, lines and branches, and mutants caught, all and control
+     - 90%, 85% and 70%
+     - 98.6% and 97.7%, 30 of 30 and 19 of 20
+     - sign-off
+
+The worst setup path at SS runs from ``u_slot_calendar.reserve[2][2]`` to
+``u_slot_calendar.sooner[15]``, and the worst hold at FF from the residue bypass into the
+transcoder's scan input.
 
 .. list-table:: ``oberalp_tx_compact_restart``
    :header-rows: 1
@@ -336,7 +392,8 @@ The following are closed:
 - the project's floorplan, layout, scan-shift and reset checks on every layout, each seen to fail on
   planted faults
 - the hand-off views of all four configurations and the integration notes
-- release 1.5: all four configurations laid out again and signed off by whole runs, with the full
+- releases 1.5 and 1.5.1: all four configurations laid out again, and the full-size base, the
+  full-size restart revision and the compact base signed off by a whole run each, with the full
   size's port skew at 16.0 ps of 44.4
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -347,30 +404,28 @@ Open
 - The compact outline's global routes end with one gcell edge one track over the capacity reserved
   for detailed routing, where the goal is none. The router reports free tracks there, and detailed
   routing closed it with no violation. A wider staging channel only moved the edge.
-- The sign-off runs of release 1.5 ran with ``--record``, which renews ``runs/signoff.csv``, so the
-  ``record`` bar of ``--release`` was not applied to them. Their figures moved by less than that
-  bar's 2% from release 1.4.1's record. No run of release 1.5 was made under the release bars.
-- The full-size base's sign-off run judged the testbench of eff4ca5, before the test that catches
-  mutant 28 (9f6bc4f), and its mutants check found 29 of 30 caught. The function checks of the
-  later testbench (lock, design, bench, mutants, coverage) passed at 9f6bc4f with 30 of 30 and 19 of
-  20, by a run with ``--only``.
-- ``oberalp_tx_restart`` and ``oberalp_tx_compact`` are not signed off in release 1.5. Their whole
-  sign-off runs, started side by side, were killed for want of memory after 10 and 21 of their checks
-  had passed, and a whole run of each (up to two hours for a restart revision) could not be repeated
-  in the time available. Release 1.4.1 (c321cc3) holds their last signed-off layouts. One whole run at a
-  time is the rule that this broke: a run takes up to 22 GB, and two peaked past the machine's 47 GB.
+- The sign-off runs of releases 1.5 and 1.5.1 ran with ``--record``, which renews
+  ``runs/signoff.csv``, so the ``record`` bar of ``--release`` was not applied to them. No run was
+  made under the release bars.
+- The four configurations were judged on three testbenches: the full-size base on that of eff4ca5
+  (29 of 30 mutants caught, before the test of 9f6bc4f that catches mutant 28), the full-size restart
+  on that of 63ca758, and the compact configurations on that of f0700fc, with the cases of e45f40e to
+  b8bacca. No whole run of the full-size base judged the later testbenches. Its function checks passed
+  at 9f6bc4f by a run with ``--only`` (30 of 30 and 19 of 20).
+- The full-size restart revision's setup at SS is +15.5 ps, on a path from a spare flop of the restart
+  logic through the ECO's repeaters. It meets the limit, and misses the base's goal of +25 ps, which
+  the restart configuration does not carry. No other choice of spares was tried.
 - The latency figure meets its limit with no margin. Hold at FF has some 2 ps over the goal of
   +10 ps in each configuration.
 - One mutant survives (94). Its claim rests on checkers that run in ``make bench`` and CI but not in
   sign-off's own runs, which refuse a bench that binds into the design. The same holds for the sticky
   ``STATUS`` bits and for the restart revision's checkers of the cycles that the register port can't
   reach.
-- The testbench's sender stays within 30 cycles of each credit, so no run comes near the egress rule's
-  64-cycle bound, and the design's margin at that bound is shown by the derivation alone. Start
-  readiness is tested only for port 2 under ``PORT_MAP`` 2, and the dry-frame test only on 50GbE port
-  0 at a marker spacing of 2. The line-rate test fails with the sender of the old rule, not with the
-  RTL before its repairs, because the block's side of the new rule needed no RTL change beyond start
-  readiness.
+- The egress rule's 64-cycle bound is met only with one port sending and the others quiet, and lags of
+  3 to 62 cycles are not tried. Dry frames at the end of slot 15 are tried on four ports at marker
+  spacings 2 and 3, not at spacing 1 nor on ports 3 and 5 (verification document, Gaps). The line-rate
+  test fails with the sender of the old rule, not with the RTL before its repairs, because the block's
+  side of the new rule needed no RTL change beyond start readiness.
 - The specification says that the least gap is kept whenever the next frame is waiting. A frame still
   arriving on a port that is not yet ready, and a long frame that the start rule places later, can
   start after it. Neither is counted by a test.

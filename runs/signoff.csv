@@ -18,19 +18,19 @@ oberalp_tx,wire_length_um,1.14362e+06
 oberalp_tx_compact,bench_coded_gbps,318.78
 oberalp_tx_compact,bench_first_symbol_cycles,14
 oberalp_tx_compact,bench_first_symbol_worst_cycles,29
-oberalp_tx_compact,cell_area_um2,19490.6
+oberalp_tx_compact,cell_area_um2,19621.6
 oberalp_tx_compact,core_area_um2,36023.1
 oberalp_tx_compact,die_area_um2,37682.9
-oberalp_tx_compact,excepted_endpoints,4113
+oberalp_tx_compact,excepted_endpoints,4125
 oberalp_tx_compact,exceptions,20
-oberalp_tx_compact,hold_slack_ns,0.012307
+oberalp_tx_compact,hold_slack_ns,0.01244
 oberalp_tx_compact,max_delays_ns,13.9556
 oberalp_tx_compact,period_ns,0.8888
-oberalp_tx_compact,power_mw,243.923
-oberalp_tx_compact,setup_slack_ns,0.034029
-oberalp_tx_compact,synth_cells,113479
-oberalp_tx_compact,timed_endpoints,94618
-oberalp_tx_compact,wire_length_um,1.08888e+06
+oberalp_tx_compact,power_mw,245.768
+oberalp_tx_compact,setup_slack_ns,0.042259
+oberalp_tx_compact,synth_cells,113656
+oberalp_tx_compact,timed_endpoints,94653
+oberalp_tx_compact,wire_length_um,1.09373e+06
 oberalp_tx_compact_restart,bench_coded_gbps,318.78
 oberalp_tx_compact_restart,bench_first_symbol_cycles,14
 oberalp_tx_compact_restart,bench_first_symbol_worst_cycles,29
@@ -52,16 +52,16 @@ oberalp_tx_restart,bench_coded_gbps,318.78
 oberalp_tx_restart,bench_first_symbol_cycles,14
 oberalp_tx_restart,bench_first_symbol_worst_cycles,29
 oberalp_tx_restart,bench_restart_first_word_cycles,17
-oberalp_tx_restart,cell_area_um2,19558.4
+oberalp_tx_restart,cell_area_um2,19595.9
 oberalp_tx_restart,core_area_um2,44360.6
 oberalp_tx_restart,die_area_um2,46200.4
-oberalp_tx_restart,excepted_endpoints,4149
+oberalp_tx_restart,excepted_endpoints,4163
 oberalp_tx_restart,exceptions,20
-oberalp_tx_restart,hold_slack_ns,0.010929
+oberalp_tx_restart,hold_slack_ns,0.012652
 oberalp_tx_restart,max_delays_ns,13.9556
 oberalp_tx_restart,period_ns,0.8888
-oberalp_tx_restart,power_mw,246.259
-oberalp_tx_restart,setup_slack_ns,0.034128
-oberalp_tx_restart,synth_cells,113580
-oberalp_tx_restart,timed_endpoints,94630
-oberalp_tx_restart,wire_length_um,1.1316e+06
+oberalp_tx_restart,power_mw,245.304
+oberalp_tx_restart,setup_slack_ns,0.015487
+oberalp_tx_restart,synth_cells,113703
+oberalp_tx_restart,timed_endpoints,94666
+oberalp_tx_restart,wire_length_um,1.14723e+06

@@ -59,7 +59,7 @@ killed for want of memory or stopped.
 
 Release 1.5.1 keeps that RTL and those layout inputs, adds the testbench cases of e45f40e to b8bacca,
 and judges the other configurations by one whole run each, one at a time, from a new build that
-repeats release 1.5's layouts (``runs/2026-12-23-release-1.5.1-signoff.rst``)::
+gave release 1.5's cell and ECO counts (``runs/2026-12-23-release-1.5.1-signoff.rst``)::
 
     SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -374,8 +374,8 @@ CPU, since the two largest runs move by a few seconds from one run to the next. 
 At 4d40184 ``make bench`` (12 of 12 runs pass), ``make unit``, ``make restart-bench`` (16 of 16) and
 ``signoff run signoff/oberalp_tx.toml --only lock,design,bench`` (lock, design and bench pass, bench 16
 of 16 items) were run. The new cases found no fault in the RTL of f3f971c, so no run was set apart.
-``make trace-compare``, the four-state simulator's runs, coverage and mutants were not run for this
-change.
+``make trace-compare`` and the four-state simulator's runs were not run for this change. Coverage and
+mutants ran on it in the compact base's whole sign-off run at f0700fc (Mutants).
 
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
@@ -588,6 +588,10 @@ checks. The draw caught 30 of 30 mutants over all modules and 19 of 20 in contro
 one replaced as proved equivalent, and only mutant 94 survived. Lines were covered at 98.6% (1,119 of
 1,135) and branches at 97.7% (467 of 478). ``make bench`` and ``make restart-bench`` (all sixteen runs)
 pass at 9f6bc4f.
+
+The whole sign-off runs of release 1.5.1 drew the same for the full-size restart revision (testbench
+of 63ca758) and for the compact base (testbench of f0700fc, with the cases of e45f40e to b8bacca):
+30 of 30 and 19 of 20, with 94 surviving. Lines were covered at 98.6% and branches at 97.7% in both.
 
 Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is
 not counting) lets port 2 win in the first cycle after it is armed, before its reserve is inside the

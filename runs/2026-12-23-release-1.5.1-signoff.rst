@@ -14,8 +14,10 @@ The runs
 ``make synth``, then ``make final`` and ``make restart-final`` of each outline ran from an empty
 ``build/`` (a link to a folder under ``/var/cache``), the full size on seven threads and the compact
 outline on six, side by side. Each layout took about 15 minutes from synthesis and each ECO about 8.
-The layouts repeat release 1.5's: the full-size ECO again used 112 spares (15 repeaters), tied 6
-base cells and rerouted 199 nets, and the compact one 108 (13 repeaters), 5 and 184.
+The layouts gave release 1.5's counts: 113,656 cells from synthesis, 122,128 and 122,452 placed, and
+the full-size ECO again used 112 spares (15 repeaters), tied 6 base cells and rerouted 199 nets, and
+the compact one 108 (13 repeaters), 5 and 184. Release 1.5's build was no longer at hand, so the files
+were not compared byte for byte.
 
 Each configuration then ran ``make signoff-base`` or ``make signoff-restart`` with
 ``SIGNOFF_FLAGS=--record``, which also runs the equivalence step of a restart revision and the

@@ -19,19 +19,18 @@ places, the fill, the outline, the pins, the power grid and the clock trees are 
 restart can go in through the metal and via masks after the base's masks are made, and its views drop
 into a chip in place of the base's.
 
-This document describes release 1.5. All four configurations, the full-size base ``oberalp_tx`` and
-restart ``oberalp_tx_restart`` and the compact base ``oberalp_tx_compact`` and restart
-``oberalp_tx_compact_restart``, were laid out again from synthesis on the layout inputs of commit
-31edc45. Each was to be judged by one whole sign-off run with ``--record``, which writes the run's figures to
-``runs/signoff.csv`` and compares none. Only the full-size base's run ended, with SIGNOFF PASS; the
-others were killed for want of memory or stopped, so those three configurations are not signed off in
-release 1.5. The runs were not made
-under the ``--release`` bars. The sign-off runs are recorded in
-``runs/2026-12-23-release-1.5-signoff.rst``. The views of all four were written by ``make handoff``
-from the same build and read back (Views, below). A chip takes the base, or the restart revision where
-it needs the per-port restart.
+This document describes release 1.5.1, which keeps release 1.5's RTL and layout inputs. All four
+configurations, the full-size base ``oberalp_tx`` and restart ``oberalp_tx_restart`` and the compact
+base ``oberalp_tx_compact`` and restart ``oberalp_tx_compact_restart``, were laid out from synthesis on
+the layout inputs of commit 31edc45. Each is judged by one whole sign-off run with ``--record``, which
+writes the run's figures to ``runs/signoff.csv`` and compares none, and none was run under the
+``--release`` bars. The full-size base was signed off in release 1.5, and the full-size restart and the
+compact base in release 1.5.1 (``runs/2026-12-23-release-1.5-signoff.rst`` and
+``runs/2026-12-23-release-1.5.1-signoff.rst``). The views of all four were written by ``make handoff``
+from release 1.5's build and read back (Views, below). A chip takes the base, or the restart revision
+where it needs the per-port restart.
 
-.. list-table:: Status of the revisions, release 1.5
+.. list-table:: Status of the full-size revisions, release 1.5.1
    :header-rows: 1
    :widths: 12 38 22 28
 
@@ -46,11 +45,11 @@ it needs the per-port restart.
      - Nothing at sign-off. First-symbol latency at its limit of 14 cycles, hold at FF +12.6 ps
        against the goal of 10 ps
    * - Restart
-     - No verdict. Its release 1.5 sign-off run stopped after the electrical check, before timing,
-       power and IR drop were judged, and every check that it reached passed, ``frozen`` among them.
-       The project's layout, scan and reset checks pass
-     - release 1.5 run, ECO of the 31edc45 base, to be made again
-     - A whole sign-off run
+     - ``SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels,
+       record``, and the project's layout, scan and reset checks pass
+     - release 1.5.1 run, sign-off with ``--record`` on the ECO of the 31edc45 base
+     - Nothing at sign-off. Setup at SS +15.5 ps, on a path from a restart flop through the ECO's
+       repeaters
 
 Release 1.5 changes the block's behaviour at its pins. The transcoder keeps bits 3 to 0 of the first control
 block's type, as IEEE 802.3 clause 91 has it (specification, Transcoding), so the lane words of every
@@ -221,7 +220,8 @@ block's own drop, measured with the supply at its M8 pins, takes about half of t
 
 The chip's grid must therefore hold its drop to the block's straps within what the table leaves to the
 chip on each rail. The figures rest on 1.5 mW in each 32x46 and 3 mW in each 128x64 register file,
-estimates beside the macros' own Liberty power. The restart revision's drop was not judged in release 1.5.
+estimates beside the macros' own Liberty power. The restart revision's run of release 1.5.1 read the
+same drop on both rails as the base's.
 
 Clocks
 ------

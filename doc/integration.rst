@@ -25,7 +25,7 @@ base ``oberalp_tx_compact`` and restart ``oberalp_tx_compact_restart``, were lai
 the layout inputs of commit 31edc45. Each is judged by one whole sign-off run with ``--record``, which
 writes the run's figures to ``runs/signoff.csv`` and compares none, and none was run under the
 ``--release`` bars. The full-size base was signed off in release 1.5, and the full-size restart and the
-compact base in release 1.5.1 (``runs/2026-12-23-release-1.5-signoff.rst`` and
+compact base and restart in release 1.5.1 (``runs/2026-12-23-release-1.5-signoff.rst`` and
 ``runs/2026-12-23-release-1.5.1-signoff.rst``). The views of all four were written by ``make handoff``
 from release 1.5's build and read back (Views, below). A chip takes the base, or the restart revision
 where it needs the per-port restart.

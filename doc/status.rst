@@ -36,7 +36,7 @@ restart revision is the same metal-only ECO on the compact base.
    * - ``oberalp_tx_compact_restart``
      - restart
      - compact
-     - not signed off in release 1.5 (run stopped in its planted faults); signed off in release 1.4.1
+     - signed off, release 1.5.1
 
 Release status
 --------------
@@ -63,10 +63,10 @@ gave release 1.5's cell and ECO counts (``runs/2026-12-23-release-1.5.1-signoff.
 
     SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oberalp_tx_compact_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The restart run judged the testbench of 63ca758 and the compact run that of f0700fc. The compact
-restart revision's run is the last of the three. Release 1.4.1 (c321cc3) holds its last signed-off
-layout, with the first verified release's transcoder.
+The full-size restart's run judged the testbench of 63ca758 and the compact runs that of f0700fc.
+So all four configurations are signed off, each by one whole run.
 
 Each run renewed its configuration's rows of ``runs/signoff.csv`` (``--record``), so sign-off's
 ``record`` bar, which compares the figures with that file, was not applied. The full-size restart's
@@ -349,24 +349,43 @@ transcoder's scan input.
      - Limit
      - Measured
      - Run
+   * - Whole sign-off run of release 1.5.1
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS oberalp_tx_compact_restart: 30 passed``
+     - sign-off
    * - Cells added, moved, resized and removed by the ECO
      - 0 each
      - 0 each. 108 spares rewired (13 of them as repeaters), 5 base cells disconnected and tied, 184
-       nets rerouted
-     - ECO log
-   * - Every check of the sign-off run but the planted faults
-     - pass
-     - 29 checks passed, frozen, equiv, slack (48 of 48 items), power, ir, drc, lvs, bench, coverage,
-       mutants, gatesim and goals among them
-     - sign-off, stopped in its planted faults
+       nets rerouted by the ECO's count
+     - ECO log, sign-off
+   * - Setup at SS, TT and FF, and shift setup at SS
+     - no negative slack
+     - +42.2 ps, +190.8 and +238.8, shift +565.5. Estimate
+     - sign-off
+   * - Hold at FF, TT and SS
+     - no negative slack
+     - +12.4 ps, +19.1 and +36.1. Estimate
+     - sign-off
+   * - Power at the sustained workload, TT, and static IR drop, VDD and VSS
+     - as the base, and at most 3%
+     - 245.77 mW, 1.44% and 1.63%. Estimate
+     - sign-off
    * - Equivalence with the patched RTL
      - proved
      - proved by sign-off's equiv check and by the equivalence step
      - sign-off, ``make restart-equivalence OUTLINE=compact``
-   * - Planted faults
+   * - Planted faults in the restart logic
      - each caught
-     - not judged in release 1.5
-     - 
+     - 3 of 3 caught
+     - sign-off
+   * - Clock tree, port registers
+     - at most 44.4 ps
+     - 11.6 ps at SS
+     - sign-off
+   * - DRC, LVS; mutants, all and control
+     - clean; 85% and 70%
+     - 0 violations, LVS passed (123,354 nets); 30 of 30 and 19 of 20
+     - sign-off
 
 Closed
 ------
@@ -392,9 +411,9 @@ The following are closed:
 - the project's floorplan, layout, scan-shift and reset checks on every layout, each seen to fail on
   planted faults
 - the hand-off views of all four configurations and the integration notes
-- releases 1.5 and 1.5.1: all four configurations laid out again, and the full-size base, the
-  full-size restart revision and the compact base signed off by a whole run each, with the full
-  size's port skew at 16.0 ps of 44.4
+- releases 1.5 and 1.5.1: all four configurations laid out again and each signed off by a whole run,
+  the full-size base in release 1.5 and the other three in release 1.5.1, with the full size's port
+  skew at 16.0 ps of 44.4
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
@@ -441,8 +460,6 @@ Open
 - The final setup moves by several ps with small changes of the flow's input.
 - The scan and reset checks run without timing, and the project has no test patterns, so the restart
   flops' capture in test mode is not exercised.
-- The compact restart revision's sign-off run of release 1.5 had passed every check but its planted
-  faults when it was stopped, so that configuration is not signed off in release 1.5 either.
 
 Building
 --------

@@ -40,8 +40,8 @@ project's layout, scan and reset checks. The sign-off command was version 1.6d.
      - ``SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
    * - ``oberalp_tx_compact_restart``
      - f0700fc
-     -
-     -
+     - 2 h 30 min
+     - ``SIGNOFF PASS oberalp_tx_compact_restart: 30 passed; not applicable: antenna, rebuilt, levels, record``
 
 The project's layout, scan and reset checks and the restart revisions' equivalence step passed after
 each run.
@@ -120,3 +120,22 @@ Static IR drop read 1.44% (10.1 mV) on VDD and 1.63% (11.4 mV) on VSS, port skew
 at SS, LVS traced 123,257 nets with no open or short and DRC found 0 violations. The mutants draw
 caught 30 of 30 and 19 of 20 (94 survives), and coverage held at 98.6% of lines and 97.7% of branches.
 The worst setup path runs from ``u_slot_calendar.reserve[2][2]`` to ``u_slot_calendar.sooner[15]``.
+
+Compact restart revision
+------------------------
+
+The compact restart's run of release 1.5 had been stopped in its planted faults. Alone, it took
+about 2 h 30 min, the last hour again in the planted faults, and all 3 were caught. Setup at SS read
++42.2 ps (TT +190.8, FF +238.8, shift at SS +565.5), hold at FF +12.4 ps (TT +19.1, SS +36.1), power 245.77 mW, static IR
+drop 1.44% on VDD and 1.63% on VSS, and port skew of ``clk`` 11.6 ps at SS. LVS traced 123,354 nets
+with no open or short, and the mutants draw caught 30 of 30 and 19 of 20. Sign-off
+counts 190 rerouted nets, the ECO's log 184. The worst setup path::
+
+    setup/func/SS  0.042232 ns (at least 0), u_slot_calendar.reserve[2][2]$_SDFFE_PP0P_/QN to u_slot_calendar.sooner[15]$_DFF_P_/D
+
+What was not run
+----------------
+
+No configuration was judged under the release bars, and ``make handoff`` was not run again on this
+build. ``.ci/run`` was not run on a clean clone before landing. The full-size base was not judged
+again with the testbench of f0700fc.

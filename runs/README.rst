@@ -501,3 +501,13 @@ compares later runs with.
      - 0
      - 113,656 synthesized, 122,452 placed (8,133 added, 1,835 hold buffers); 245.77 mW; port skew 11.6 ps
      - ``2026-12-23-release-1.5.1-signoff.rst``
+   * - Release 1.5.1, compact restart, whole sign-off with ``--record``
+     - f3f971c with ``eco/restart-rtl.patch``, 31edc45 (testbench f0700fc)
+     - sign-off, SIGNOFF PASS (30 passed)
+     - +42.2
+     - 0
+     - +12.4
+     - 1 (base)
+     - 0
+     - ECO 0 added, moved, resized or removed, 108 spares (13 repeaters); 245.77 mW; port skew 11.6 ps
+     - ``2026-12-23-release-1.5.1-signoff.rst``

@@ -117,10 +117,13 @@ module frame_stage #(
   // beats can have arrived. The beats thus keep ahead of the reads, and the read bound is the only one
   // for a frame still arriving, whatever the calendar's grant delay. Such a frame starts only when
   // ingress finds the port ready: its ring and the sender's credits hold four fifths of the allowance,
-  // so the sender holds the credits that fill the ring back to back, and when the frame waits for a
-  // credit the ring holds nearly that much. Credits then come back as the line takes blocks, and the
-  // 64 cycles that a later beat may follow its credit (interface, Egress bus) take at most 45 blocks
-  // of a 50GbE ring and 89 of a 100GbE ring. Below four fifths the allowance is still coming back, one
+  // so the sender of a frame that has not waited holds the credits that fill the ring back to back, and
+  // when the frame waits for a credit the ring holds nearly that much. A frame that has already waited
+  // may spend each credit it holds up to 64 cycles after its count, so for it the port is ready only
+  // when the ring itself holds the blocks that the port can be granted until those beats are in (56 at
+  // 50GbE, 104 at 100GbE). Credits then come back as the line takes blocks, and the 64 cycles that a
+  // later beat may follow its credit (interface, Egress bus) take at most 45 blocks of a 50GbE ring and
+  // 89 of a 100GbE ring. Below four fifths the allowance is still coming back, one
   // credit a cycle over the ports in turn, which can be slower than a 100GbE port's two lanes take
   // blocks, so the frame waits until it is whole or the port is ready. At 32 symbols a frame on an
   // empty ring with its first beat alone (X = 5) starts at position 2 of a slot of eight blocks, at

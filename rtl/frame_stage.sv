@@ -121,7 +121,7 @@ module frame_stage #(
   // when the frame waits for a credit the ring holds nearly that much. A frame that has already waited
   // may spend each credit it holds up to 64 cycles after its count, so for it the port is ready only
   // when the ring itself holds the blocks that the port can be granted until those beats are in (56 at
-  // 50GbE, 104 at 100GbE). Credits then come back as the line takes blocks, and the 64 cycles that a
+  // 50GbE, 100 at 100GbE). Credits then come back as the line takes blocks, and the 64 cycles that a
   // later beat may follow its credit (interface, Egress bus) take at most 45 blocks of a 50GbE ring and
   // 89 of a 100GbE ring. Below four fifths the allowance is still coming back, one
   // credit a cycle over the ports in turn, which can be slower than a 100GbE port's two lanes take

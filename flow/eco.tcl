@@ -554,7 +554,13 @@ proc partition {root scope classes} {
           }
           dict set pins [[$input getMTerm] getName] $net
         }
-        set copy [make_cell [[$inst getMaster] getName] "${class}_[plain [$inst getName]]" $pins [class_home $class]]
+        # The base's repair may have sized a shared inverter to a clock inverter, a kind that no spare
+        # has. Its copy drives only one class's share of the loads, so a spare inverter takes it.
+        set master_name [[$inst getMaster] getName]
+        if {[string match CKINV* $master_name]} {
+          set master_name INVx2_ASAP7_75t_L
+        }
+        set copy [make_cell $master_name "${class}_[plain [$inst getName]]" $pins [class_home $class]]
         set copy_out [odb::dbNet_create $::block [$copy getName]_net]
         foreach output [$copy getITerms] {
           if {[$output isOutputSignal]} {

@@ -44,9 +44,10 @@ lane-underrun flag stays clear.
      - ``reg_rst_n`` alone in mid-traffic, an access in the first cycle after it, traffic unharmed
    * - ``credits``
      - Enable in the first cycle after reset, back-to-back 77-, 80- and 81-byte frames spending every
-       credit, disable and enable in mid-traffic in the documented order, a map change while idle. Ends
-       with 38 cases of a 1518-byte frame sent on one port's first credits after every used port of the
-       map is enabled in one write
+       credit, disable and enable in mid-traffic in the documented order, a map change while idle. Then
+       38 cases of a 1518-byte frame sent on one port's first credits after every used port of the
+       map is enabled in one write. Ends with pairs of frames on one port's first credits whose second
+       frame waits and sends its later beats at the egress rule's bound (Waited second frame)
    * - ``errors``
      - ``egress_error``, beats to a disabled and an unused port, a credit overrun, a late beat. Ends with
        frames that run dry at positions 2 and 3 of slot 15 with the next frame waiting, on two 50GbE and
@@ -377,6 +378,61 @@ of 16 items) were run. The new cases found no fault in the RTL of f3f971c, so no
 ``make trace-compare`` and the four-state simulator's runs were not run for this change. Coverage and
 mutants ran on it in the compact base's whole sign-off run at f0700fc (Mutants).
 
+Waited second frame
+~~~~~~~~~~~~~~~~~~~
+
+Once a frame has waited for a credit, each of its later beats may be accepted as late as 64 cycles
+after the edge at which the block counted the credit that the beat spends, and a frame whose sender
+keeps that rule must reach the line whole (interface, Egress bus and Credits). ``credits`` ends with
+pairs of frames on one port, each pair after a core reset, port map 010 (100GbE port 2 on lanes 2 and
+3, 50GbE ports 0, 1, 4 and 5), marker spacing 4096 and ``PORT_ENABLE`` 0x37 in one write. The
+allowances then come back one credit a cycle over the five ports in turn, so port 2 sees a credit about
+every fifth cycle until the 50GbE allowances are back. Frame A goes back to back once the sender holds
+a credit for each of its beats. Frame B follows it at once on the credits left and waits when they run
+out, and each of its later beats is accepted exactly 64 cycles after the edge that counted the credit
+it spends, oldest first: the sender's ``waited_lag`` at 64. Nothing else is sent. Both frames must
+arrive whole with their terminate blocks and as the reference model expects them, A must not wait, B
+must wait after its first beat, and every beat of B after it waited must come at the lag. A line per
+pair gives the cycles from the core reset, the beat at which B waited, the beats at the lag and what
+each frame became on the line.
+
+The first pair is fixed: 540 bytes (14 beats) and 505 bytes (13 beats) on port 2. Port 2's first
+credit is counted at cycle 76, A goes from cycle 144 to 157, B's beats 0 to 2 follow at once, and B
+waits at beat 3. Random pairs follow until B has waited in eight on port 2 (A of 300 to 1200 bytes, B
+of 200 to 1200) and in two on each of 50GbE ports 0 and 1 (A of 300 to 840 bytes, within their 21
+credits), with at most 60 pairs a port. An A of 18 beats or more starts only after the 50GbE
+allowances are back, when port 2's credits come at nearly every cycle, and B then does not wait. Such
+pairs must arrive whole as well but are not counted among the eight.
+
+.. list-table:: Waited second frame, ``credits``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Pairs
+   * - e810bce, before the waited-frame start readiness
+     - The fixed pair and all eight pairs on port 2 in which B waited fail: B ends after 120 to 400
+       bytes with an error block. The 31 pairs on port 2 in which B did not wait and the four pairs on
+       ports 0 and 1 (B waited in each) arrive whole: 35 of 44 pairs whole
+   * - c47dc53, the waited-frame start readiness (a ring of 104 blocks at 100GbE)
+     - 37 of 37 pairs whole (the draws differ, see Gaps)
+   * - e38cef5, the same with 100 blocks at 100GbE
+     - 44 of 44 pairs whole, the same draws as at e810bce
+
+The failing lines at e810bce for the fixed pair were:
+
+::
+
+   CHECK FAILED at cycle 232: port 2 frame 1692 (505 bytes,    good) received as 120 bytes with an error block
+   CHECK FAILED at cycle 250: port 2: A of 540 bytes received as 544 bytes with its terminate block, B of 505 bytes (waited at beat 3) received as 120 bytes with an error block
+
+With the pairs, ``credits`` runs 38,107 cycles at e38cef5 instead of 21,346, and takes 14.9 s of CPU
+alone at -O0 instead of 7.7 s (12.3 s in ``make bench``, four runs at a time). At e38cef5 with this
+case, ``make bench`` passes 11 of the 12 runs: ``errors`` fails, as it does at c47dc53 and at e38cef5
+with the testbench before this case (Gaps). ``make restart-src`` applies both patches, and ``make
+restart-bench`` reports 16 of 16, though ``errors`` failed there as well (Gaps). ``make unit``, ``make
+trace-compare`` and the four-state simulator's runs were not run for this change.
+
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
 
@@ -538,6 +594,25 @@ Gaps
   a frame still arriving does, so the least gap held there by the start position alone. The RTL
   before the gap repair passed all those hits and failed only before marker groups. A next frame whole
   at hand when slot 0 of a codeword without markers comes is not reached.
+
+- ``errors`` fails on the waited-frame start readiness (c47dc53 and e38cef5), whether or not the
+  waited second frame is in the testbench. The 400-byte frame on 100GbE port 0 whose beat 3 is held
+  300 cycles arrives whole (404 bytes with its terminate block, at cycle 2216), where the run expects an
+  error block. The dry-frame trials on 50GbE port 1 at marker spacing 3 reach position 3 of slot 15
+  once and position 2 never in 60 trials, where 11 trials met both at b8bacca. Both senders break the
+  egress rule on purpose, and the interface says only that such a frame may run short, so a whole
+  frame there does not break the interface, but the run expects one that runs short. The run's checks
+  are kept, and the run stays failing until the design or the interface settles the outcome.
+- The restart revision's testbench ends a run that is not chained with the chain's verdict, which
+  counts the failures of chained tests only. The run prints its own ``BENCH FAIL``, then ``runs NAME: 0
+  errors in all`` and ``BENCH PASS``, and ``make restart-bench`` reads the last line. On the RTL of
+  e38cef5 its ``errors`` run failed the two checks above and was reported as a pass.
+- The waited second frame is tried under port map 010 with ``PORT_ENABLE`` 0x37 only, at a lag of 64
+  cycles only, with the other ports quiet. On port 2, B waited only behind an A of 15 beats or
+  fewer, so the eight waited pairs there have A of 382 to 561 bytes although A is drawn from 300 to
+  1200, and 31 of the 39 pairs drawn there test only that both frames arrive. The draws take random
+  words that register accesses and polls also take, so they depend on the RTL's timing: c47dc53 drew
+  37 pairs where e810bce and e38cef5 drew 44.
 
 Mutants
 -------

@@ -49,9 +49,10 @@ lane-underrun flag stays clear.
        map is enabled in one write. Ends with pairs of frames on one port's first credits whose second
        frame waits and sends its later beats at the egress rule's bound (Waited second frame)
    * - ``errors``
-     - ``egress_error``, beats to a disabled and an unused port, a credit overrun, a late beat. Ends with
-       frames that run dry at positions 2 and 3 of slot 15 with the next frame waiting, on two 50GbE and
-       two 100GbE ports at marker spacings 2 and 3
+     - ``egress_error``, beats to a disabled and an unused port, a credit overrun, a late beat before the
+       frame's start (the frame arrives whole) and one after it (the frame ends with an error block).
+       Ends with frames that run dry at positions 2 and 3 of slot 15 with the next frame waiting, on two
+       50GbE and two 100GbE ports at marker spacings 2 and 3
    * - ``markers``
      - Short marker spacing at both speeds, and a spacing written during traffic
    * - ``stagger``
@@ -275,7 +276,10 @@ cycles a beat before the late one at 50GbE and 3 at 100GbE, plus a lead, which g
 a frame that did not run dry and shrinks by one after a gap of more than three idle blocks, so that
 the next frame is at hand when the gap ends. Until a port has met both kinds, the aim skips codewords
 whose successor is of the kind already met, with markers counted from codeword 0 at the written
-spacing. At most 60 trials are made on each port. The specification makes the gap after a dry frame
+spacing. At most 60 trials are made on each port. Since the waited-frame start readiness the dry frame
+has 481 to 600 bytes (13 to 15 beats), so that its late beat comes well after its start, and the hold
+is capped 60 cycles above the hold per beat times the beats before the late one (Late beats and the
+waited-frame start readiness). The specification makes the gap after a dry frame
 exact only as a least gap: a next frame that is still arriving starts at position 2 of slot 0, so the
 trials require two idle blocks or more.
 
@@ -428,10 +432,146 @@ The failing lines at e810bce for the fixed pair were:
 
 With the pairs, ``credits`` runs 38,107 cycles at e38cef5 instead of 21,346, and takes 14.9 s of CPU
 alone at -O0 instead of 7.7 s (12.3 s in ``make bench``, four runs at a time). At e38cef5 with this
-case, ``make bench`` passes 11 of the 12 runs: ``errors`` fails, as it does at c47dc53 and at e38cef5
-with the testbench before this case (Gaps). ``make restart-src`` applies both patches, and ``make
-restart-bench`` reports 16 of 16, though ``errors`` failed there as well (Gaps). ``make unit``, ``make
+case, ``make bench`` passes 11 of the 12 runs. ``errors`` fails, as it does at c47dc53 and at e38cef5
+with the testbench before this case (Late beats and the waited-frame start readiness). ``make
+restart-src`` applies both patches, and ``make restart-bench`` reports 16 of 16, though ``errors``
+failed there as well, unseen by the restart bench's verdict (same section). ``make unit``, ``make
 trace-compare`` and the four-state simulator's runs were not run for this change.
+
+Late beats and the waited-frame start readiness
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since c47dc53 a frame still arriving that has already waited, with a cycle after its first beat that
+brought none of its beats, starts only when its ring holds 56 blocks at 50GbE or 100 at 100GbE, or
+when it is whole. A frame whose sender holds a beat back before the frame has started on the line
+therefore waits and is sent whole, where before it ran short. The interface (Egress bus) says only
+that such a frame may run short, so both outcomes are allowed. ``errors`` expected the short one and
+failed at e38cef5:
+
+::
+
+   CHECK FAILED at cycle 2216: port 0 frame 154 (400 bytes, errored) received as 404 bytes
+   CHECK FAILED at cycle 33455: dry frames on port 1 reached position 2 of slot 15 0 times and position 3 1 times, 0 times before a marker group and 1 times before a codeword without one, each needed once
+
+The 400-byte case on 100GbE port 0, beat 3 held 300 cycles, is kept. Its frame waits after three
+beats, and its 50 ring blocks are fewer than 100, so it must now arrive whole. A new case holds the
+dry outcome. Once the sender holds all 42 credits of port 0, a 1000-byte frame is offered with beat 15
+held 300 cycles and a 200-byte frame behind it. The frame must have its start block on the lanes
+before the beat comes, it must end with an error block, and the next frame must follow after two idle
+blocks or more. The dry-frame trials now hold the last of 13 to 15 beats instead of 3 to 7. The run
+prints:
+
+::
+
+   late beat after the start on port 0: start block in cycle 2250, beat 15 due in cycle 2553, 600 of 1004 bytes and an error block, next frame after 383 idle blocks
+
+.. list-table:: ``errors`` before and after
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - RTL and testbench
+     - Beat 3 held before the start
+     - Beat 15 held after the start
+     - Dry-frame trials (ports 0, 2, 1 and 4)
+   * - e810bce, before the readiness, testbench of a33dccb
+     - Fails, 120 bytes with an error block
+     - Error block after 600 bytes
+     - All targets met in 6, 10, 16 and 13 trials
+   * - e38cef5, testbench of e5ad503
+     - Fails, 404 bytes whole
+     - Not in the run
+     - Port 1 meets position 3 once and position 2 never in 60 trials
+   * - e38cef5, testbench of a33dccb
+     - Whole, as required
+     - Error block after 600 bytes
+     - All targets met in 16, 7, 15 and 18 trials, least gap two idle blocks
+
+On a scratch copy of the testbench whose new case holds beat 1 instead of beat 15, the frame waits
+and the case fails twice:
+
+::
+
+   CHECK FAILED at cycle 2676: port 0 frame 171 (1000 bytes, errored) received as 1004 bytes
+   CHECK FAILED at cycle 2694: frame on port 0 with beat 1 held started in cycle 2579, after the beat came in cycle 2539
+
+``errors`` now runs 18,134 cycles instead of 36,400 and takes 3.4 s of CPU in ``make bench`` instead
+of 8.7 s, since the trials meet their targets sooner.
+
+The restart revision's bench patch had a verdict fault. The simulator's ``$finish`` in the report of a
+run that is not chained let the run selection go on, and it printed ``runs NAME: 0 errors in all`` and
+``BENCH PASS`` after the run's own ``BENCH FAIL``, because only chained runs added to that total. The
+report now adds every run to the total. With the mended patch on the testbench of e5ad503, ``make
+restart-bench`` failed ``errors``, which had passed there before, and its log ended:
+
+::
+
+   run errors: 36400 cycles, 33 register accesses, 0 receiver errors, 2 other failures
+   BENCH FAIL
+   runs errors: 2 errors in all
+   BENCH FAIL
+
+Before the mend, ``errors`` was the only one of the sixteen logs with a ``BENCH FAIL`` line, so no other
+run had been failing unseen.
+
+.. list-table:: Runs at 17cc215, CPU seconds at -O0, four runs at a time
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - Run
+     - ``make bench``
+     - ``make restart-bench``
+   * - ``workload``
+     - Pass, 0.6
+     - Pass, 0.6
+   * - ``latency``
+     - Pass, 15.7
+     - Pass, 17.5
+   * - ``core_reset``
+     - Pass, 1.0
+     - Pass, 1.6
+   * - ``reg_reset``
+     - Pass, 0.6
+     - Pass, 0.8
+   * - ``credits``
+     - Pass, 10.2
+     - Pass, 11.8
+   * - ``errors``
+     - Pass, 3.4
+     - Pass, 4.5
+   * - ``markers``
+     - Pass, 0.9
+     - Pass, 1.3
+   * - ``stagger``
+     - Pass, 1.1
+     - Pass, 1.3
+   * - ``resume``
+     - Pass, 3.0
+     - Pass, 3.4
+   * - ``registers``
+     - Pass, 11.8
+     - Pass, 14.3
+   * - ``distances``
+     - Pass, 49.7
+     - Pass, 56.1
+   * - ``same_cycle``
+     - Pass, 52.1
+     - Pass, 59.7
+   * - ``restart``
+     -
+     - Pass, 31.9
+   * - ``restart_requests``
+     -
+     - Pass, 7.6
+   * - ``restart_grants``
+     -
+     - Pass, 7.8
+   * - ``restart_reset_route``
+     -
+     - Pass, 15.0
+
+``make unit`` fails in the ingress-side bench (``tests/unit/front_tb.sv``), which passes on the RTL of
+e810bce (Gaps). The back-end, reference self-test and calendar benches pass. ``make trace-compare`` and
+the four-state simulator's runs were not run for this change.
 
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
@@ -595,18 +735,19 @@ Gaps
   before the gap repair passed all those hits and failed only before marker groups. A next frame whole
   at hand when slot 0 of a codeword without markers comes is not reached.
 
-- ``errors`` fails on the waited-frame start readiness (c47dc53 and e38cef5), whether or not the
-  waited second frame is in the testbench. The 400-byte frame on 100GbE port 0 whose beat 3 is held
-  300 cycles arrives whole (404 bytes with its terminate block, at cycle 2216), where the run expects an
-  error block. The dry-frame trials on 50GbE port 1 at marker spacing 3 reach position 3 of slot 15
-  once and position 2 never in 60 trials, where 11 trials met both at b8bacca. Both senders break the
-  egress rule on purpose, and the interface says only that such a frame may run short, so a whole
-  frame there does not break the interface, but the run expects one that runs short. The run's checks
-  are kept, and the run stays failing until the design or the interface settles the outcome.
-- The restart revision's testbench ends a run that is not chained with the chain's verdict, which
-  counts the failures of chained tests only. The run prints its own ``BENCH FAIL``, then ``runs NAME: 0
-  errors in all`` and ``BENCH PASS``, and ``make restart-bench`` reads the last line. On the RTL of
-  e38cef5 its ``errors`` run failed the two checks above and was reported as a pass.
+- The ingress-side unit bench fails on the waited-frame start readiness (e38cef5) and passes on
+  e810bce. Three frames on an empty ring did not start with their first beat (ports 5, 3 and 4, slots
+  9, 10 and 15, cycles 5931, 6287 and 8608), and frame 912 on port 3 arrived whole where the bench
+  requires an error block (cycle 135260). Port 3 carries the bench's frames with beat 2 held 40
+  cycles, which would fit the outcome of the beat-3 case in ``errors``, but the cause of any of the
+  four was not traced. The bench is left failing.
+- The specification (Frame stage) still states readiness as four fifths of the allowance only. The
+  ring bound for a frame that has waited (56 and 100 blocks) is held by the RTL and by this record,
+  not by that section.
+- The beat-3 case requires the frame whole because it waited before it started. It would run short,
+  and fail, if a port once started a frame within its first three beats. The new case's check of two
+  idle blocks is met by a wide margin (383), since its beat is held 300 cycles, and it was not seen to
+  fail. The trials hold the tight gap.
 - The waited second frame is tried under port map 010 with ``PORT_ENABLE`` 0x37 only, at a lag of 64
   cycles only, with the other ports quiet. On port 2, B waited only behind an A of 15 beats or
   fewer, so the eight waited pairs there have A of 382 to 561 bytes although A is drawn from 300 to
@@ -719,7 +860,8 @@ Sign-off takes at most twelve runs, and the base has twelve. The patched testben
 tests named with commas one after another in one simulation, each from a reset of both domains and
 with the seed it has alone, and the restart revision's ``design.json`` chains the four restart runs into
 ``+test=restart,restart_requests,restart_grants,restart_reset_route`` and the two reset runs into
-``+test=core_reset,reg_reset``. A chained simulation passes only if every test in it passes. The tests
+``+test=core_reset,reg_reset``. A chained simulation passes only if every test in it passes. Every
+run, chained or not, adds its failures to the total that decides the verdict printed last. The tests
 after the first start from another phase of ``reg_clk`` than at time 0, and each one that places
 accesses aligns ``reg_clk`` itself. ``make restart-bench`` runs the sixteen one by one.
 

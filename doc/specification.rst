@@ -413,18 +413,30 @@ which the latency target needs.
 
 A frame that is still arriving starts only when its port is ready, that is when the port's ring blocks
 and the sender's credits by the block's count, five blocks each, hold at least four fifths of the
-allowance (84 of 105 blocks at 50GbE, 168 of 210 at 100GbE). A whole frame, whose last beat has been
-accepted, starts without that condition. Below four fifths the allowance is still coming back, one
-credit per cycle for the whole group with the ports in turn. After an enable of five ports in one write a
-100GbE port sees one credit in five cycles, while its two lanes take about 7.4 blocks in five cycles
-(five blocks a slot, a slot every 3.39 cycles), so a frame started on those first credits would run
-short. Once the port is ready, the sender holds the credits that fill the ring back to back, so a frame
-waits for a credit only with a nearly full ring. In the 64 cycles that a later beat may follow its
-credit, a 50GbE lane takes about 45 blocks (0.694 a cycle at 1.125 GHz) and a 100GbE port about 89
-(1.389 a cycle). Slots come in whole blocks, and the calendar's window lets a grant come up to about two
-words early, so in 64 cycles a 50GbE port is granted at most ten slots (52 blocks) and a 100GbE port at
-most twenty (96 blocks), about half of its ring. The frame therefore cannot run short while the sender
-keeps to the rule.
+allowance (84 of 105 blocks at 50GbE, 168 of 210 at 100GbE), and, for a frame that has already waited
+for a credit, when the ring itself holds at least 56 blocks at 50GbE or 100 at 100GbE. A whole frame,
+whose last beat has been accepted, starts without these conditions. Below four fifths the allowance is
+still coming back, one credit per cycle for the whole group with the ports in turn. After an enable of
+five ports in one write a 100GbE port sees one credit in five cycles, while its two lanes take about 7.4
+blocks in five cycles (five blocks a slot, a slot every 3.39 cycles), so a frame started on those first
+credits would run short.
+
+Once the port is ready, the sender of a frame that has not waited holds the credits that fill the ring
+back to back, so such a frame waits for a credit only with a nearly full ring. In the 64 cycles that a
+later beat may follow its credit, a 50GbE lane takes about 45 blocks (0.694 a cycle at 1.125 GHz) and a
+100GbE port about 89 (1.389 a cycle). Slots come in whole blocks, and the calendar's window lets a grant
+come up to about two words early, so in 64 cycles a 50GbE port is granted at most ten slots (52 blocks)
+and a 100GbE port at most twenty (96 blocks), about half of its ring, which the nearly full ring
+covers.
+
+A frame that waited before its port became ready, for example while an enable returned the allowances
+in turn, is different. Its sender may spend each credit it holds 64 cycles after the block counted it,
+so those credits fill the ring too late, and the ring's own blocks must cover the reads until the beats
+are in. Readiness is sampled two cycles before the ring write of a beat accepted 64 cycles after the
+latest credit it counts, and in those 66 cycles a 50GbE port is granted at most eleven slots and a
+100GbE port at most 21. Eleven consecutive slots of a codeword hold at most 56 blocks and 21 hold at
+most 100 (slots 0, 4, 8 and 12 take eight blocks, slot 16 none), which gives the two ring bounds. The
+frame therefore cannot run short while the sender keeps to the rule.
 
 A frame that still runs short of data, because the sender broke the rule, is ended with an error block
 in place of the missing block, and the rest of its beats are discarded as they arrive. The next frame

@@ -419,7 +419,8 @@ module ingress #(
   // the reads until those beats are in. From the cycle sampled here to the ring write of a beat accepted
   // 64 cycles after the latest credit counted in it are 66 cycles, in which a 50GbE port is granted at
   // most eleven slots (56 blocks) and a 100GbE port at most 21 (100 blocks). A frame that first waits
-  // after the sample holds no credit when it waits, so its ring then holds the four fifths.
+  // after the sample holds no credit when it waits, so its ring then holds the four fifths. The late
+  // flag outlives its frame until the next one opens, so it counts only while a frame is open.
   always_ff @(posedge clk) begin
     if (reset)
       start_ready <= '0;
@@ -427,7 +428,8 @@ module ingress #(
       for (int index = 0; index < 6; index++)
         start_ready[index] <= port_active[index] &&
                               committed[index] >= (hundred[index] ? 9'd168 : 9'd84) &&
-                              (!open_late[index] || ring_count[index] >= (hundred[index] ? 8'd100 : 8'd56));
+                              (!(open_frame[index] && open_late[index]) ||
+                               ring_count[index] >= (hundred[index] ? 8'd100 : 8'd56));
   end
 
   // Credits plus occupancy stay within the ring

@@ -105,6 +105,7 @@ module front_tb;
   bit          frame_may_error [FRAMES];
   bit          frame_dropped [FRAMES];
   int          frame_eop_cycle [FRAMES];
+  int          frame_line_cycle [FRAMES];
   int          frame_total;
 
   function automatic logic [7:0] frame_byte(input int frame, input int index);
@@ -168,6 +169,7 @@ module front_tb;
   int       late_port;
   int       late_frame;
   int       late_gap;
+  bit       late_after_start;
   int       overrun_port;
   int       error_percent;
   int       max_size;
@@ -251,8 +253,12 @@ module front_tb;
       overrun = 1'b0;
       if (current_port >= 0) begin
         overrun = current_port == overrun_port && credits[current_port] == 0;
-        held = current_port == late_port && frames_sent[current_port] == late_frame && beat_index[current_port] == 2 &&
-               cycle < first_cycle[current_port] + 2 + late_gap;
+        frame = send_list[current_port][send_head[current_port] % FIFO];
+        held = current_port == late_port && frames_sent[current_port] == late_frame;
+        if (late_after_start)
+          held = held && frame_line_cycle[frame] != 0 && cycle < frame_line_cycle[frame] + late_gap;
+        else
+          held = held && beat_index[current_port] == 2 && cycle < first_cycle[current_port] + 2 + late_gap;
         if (credits[current_port] <= 0 && !overrun) begin
           excused[current_port] = 1'b1;
           credit_waits++;
@@ -298,8 +304,6 @@ module front_tb;
           expect_list[best][expect_tail[best] % FIFO] = frame;
           expect_tail[best]++;
         end
-        if (best == late_port && frames_sent[best] == late_frame && beat == 2)
-          frame_may_error[frame] = 1'b1;
         if (overrun) begin
           frame_must_error[frame] = 1'b1;
           dropped_expected++;
@@ -413,7 +417,8 @@ module front_tb;
   int grant_trace_cycle [$];
   bit grant_trace_alone [$];
 
-  // A grant finds a frame's first beat alone when the beat is being written into an empty ring
+  // A grant finds a frame's first beat alone when the beat is being written into an empty ring. No cycle
+  // after that beat has passed, so the frame has not waited, whatever the port's frame before it did.
   always @(posedge clk) begin
     if (!reset && grant_valid) begin
       if (cycle - last_grant[grant_port] < 8)
@@ -554,6 +559,8 @@ module front_tb;
             fail($sformatf("port %0d: gap of %0d idle blocks, %0d needed", port, gap_seen[port], gap_needed[port]));
           in_frame[port] = 1;
           received_count[port] = 0;
+          if (waiting_to_check(port) > 0)
+            frame_line_cycle[expect_list[port][expect_head[port] % FIFO]] = cycle;
           if (started_at < 0)
             started_at = position;
         end else if (block == {{8{7'h1E}}, 8'h1E}) begin
@@ -649,6 +656,7 @@ module front_tb;
     frame_may_error[frame] = 1'b0;
     frame_dropped[frame] = 1'b0;
     frame_eop_cycle[frame] = 0;
+    frame_line_cycle[frame] = 0;
     send_list[port][send_tail[port] % FIFO] = frame;
     send_tail[port]++;
     return frame;
@@ -800,6 +808,7 @@ module front_tb;
 
   initial begin
     int frame;
+    int gap_from;
     cycle = 0;
     failures = 0;
     frame_total = 0;
@@ -813,6 +822,7 @@ module front_tb;
     late_port = -1;
     late_frame = -1;
     late_gap = 40;
+    late_after_start = 1'b1;
     overrun_port = -1;
     error_percent = 0;
     marker_spacing = 3;
@@ -878,15 +888,43 @@ module front_tb;
     error_percent = 0;
     late_port = -1;
 
-    // A gap of 40 cycles after the second beat on an idle port: the frame runs dry and ends with an
-    // error block, and the rest of it is discarded
+    // A gap of 160 cycles on an idle port once the frame's start block is on the line: the frame runs
+    // dry and ends with an error block, and the rest of it is discarded. The ring holds at most 105
+    // blocks, which the port takes in about 151 cycles.
     start_group(3'b000, 6'b001000);
     late_port = 3;
     late_frame = frames_sent[3];
+    late_gap = 160;
     frame = new_frame(3, 1000);
     frame_must_error[frame] = 1'b1;
     queue_frames(3, 3, 0);
     wait_drained(4000);
+    if (frame_line_cycle[frame] == 0 || frame_eop_cycle[frame] < frame_line_cycle[frame] + late_gap)
+      fail($sformatf("port 3: frame %0d was not held %0d cycles after its start block", frame, late_gap));
+    $display("late beat after the start on port 3: start block in cycle %0d, last beat in cycle %0d",
+             frame_line_cycle[frame], frame_eop_cycle[frame]);
+
+    // A gap of 40 cycles after the second beat, with no grant before the gap: the frame has waited
+    // before its start, its ring of ten blocks is short of 56, and it must arrive whole. Grants come
+    // back ten cycles into the gap, so a start on the credits alone would run dry.
+    start_group(3'b000, 6'b001000);
+    granting = '0;
+    late_after_start = 1'b0;
+    late_frame = frames_sent[3];
+    late_gap = 40;
+    frame = new_frame(3, 1000);
+    queue_frames(3, 3, 0);
+    while (beat_index[3] != 2)
+      @(negedge clk);
+    gap_from = first_cycle[3] + 2;
+    wait_cycles(10);
+    granting = 6'b001000;
+    wait_drained(4000);
+    if (frame_line_cycle[frame] == 0 || frame_line_cycle[frame] < gap_from)
+      fail($sformatf("port 3: frame %0d started before its gap", frame));
+    $display("late beat before the start on port 3: gap from cycle %0d, start block in cycle %0d",
+             gap_from, frame_line_cycle[frame]);
+    late_after_start = 1'b1;
     late_port = -1;
 
     // Beats to a disabled port are dropped

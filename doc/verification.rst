@@ -650,6 +650,69 @@ and CI runs both, about 35 s each. Each bound, tightened by one, fails its run
 (``-GSTOP_BOUND=13`` and the like), as do scratch copies of the patched calendar whose drain stops one
 cycle late, whose start ticks come every six words, or whose 100GbE slots are split unevenly.
 
+Waited-frame start in the ingress-side bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress-side bench (``tests/unit/front_tb.sv``) passes at e810bce and failed four checks at main
+85e3783 with seed 1. Each case was traced in a scratch copy of the bench that printed the sender's
+beats, ``open_late``, ``start_ready``, the ring level and the grants of the port.
+
+Three frames on an empty ring did not start with their first beat (port 5 slot 9, port 3 slot 10 and
+port 4 slot 15, cycles 5931, 6287 and 8608). Each came back to back with no missed cycle, on a port
+with all 21 credits held, so its ring and credits held 105 blocks. Each port's frame before it had
+waited for a credit in mid-frame (30, 31 and 27 beats). Ingress clears its ``late`` flag only when the
+next frame opens, so ``open_late`` stays high between frames, and ``start_ready`` at the grant that
+found the new first beat alone required 56 ring blocks where the ring held none. By the specification
+(Frame stage) a frame that has not waited needs four fifths of the allowance only, and may start on its
+first beat. The RTL therefore misses the start rule here, and the check is kept. A scratch copy of
+ingress that ignores ``open_late`` outside an open frame passes seeds 1 to 5, which confirms the cause.
+The RTL was not changed.
+
+Port 3's frame 912 is the directed dry frame, 1000 bytes with beat 2 held 40 cycles. The first grant
+after its first beat came 14 cycles later, when the frame had already waited after two beats of ten
+blocks. It therefore waited for 56 ring blocks and arrived whole, as the specification now requires,
+where the bench expected the old outcome. Its dry frame now holds its beat 160 cycles from its start block on the
+line, longer than the port takes to empty a full ring of 105 blocks, and must still end with an error
+block. The bench fails if the beat was not held that long after the start. The late frame of the
+errors run is held from its start as well. A new case holds beat 2 for 40 cycles with the port's grants
+stopped, resumes them ten cycles into the gap and requires the frame whole, since it has waited before
+its start with two beats in. The first-beat check is unchanged, because a frame whose first beat is
+alone at the grant has not yet had a cycle in which to wait.
+
+Each changed check was seen to fail. A scratch copy of the RTL whose ``start_ready`` ignores the
+waited-frame ring bound starts the held frame on its credits, and a scratch copy of the bench whose dry
+frame holds beat 2 before its start gets the whole frame:
+
+::
+
+   FAIL cycle 136477: port 3: frame 916 ended with an error block
+   FAIL cycle 135358: port 3: frame 912 should have ended with an error block
+   FAIL cycle 135456: port 3: frame 912 was not held 160 cycles after its start block
+
+.. list-table:: Ingress-side bench on main 85e3783
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - RTL
+     - Bench
+     - Result
+   * - 85e3783
+     - Before the change
+     - Seed 1 fails four checks, the three first-beat starts and frame 912 whole
+   * - 85e3783
+     - After the change
+     - Seeds 1 to 5 fail only the first-beat check, 3, 1, 2, 0 and 1 times. Seed 4 passes. The dry
+       frame ends with an error block in every seed, and the frame held before its start arrives whole
+   * - Scratch, ``start_ready`` without the ring bound
+     - After the change
+     - Seed 1 fails once, the held frame ends with an error block. No first-beat failure
+   * - Scratch, ``open_late`` ignored outside an open frame
+     - After the change
+     - Seeds 1 to 5 pass
+
+``make unit`` stops at the ingress-side bench with the three first-beat failures of seed 1. The
+encoder, back units, reference self-test and calendar benches (seeds 1 to 5) pass when run alone.
+
 Lane traces
 -----------
 
@@ -735,15 +798,18 @@ Gaps
   before the gap repair passed all those hits and failed only before marker groups. A next frame whole
   at hand when slot 0 of a codeword without markers comes is not reached.
 
-- The ingress-side unit bench fails on the waited-frame start readiness (e38cef5) and passes on
-  e810bce. Three frames on an empty ring did not start with their first beat (ports 5, 3 and 4, slots
-  9, 10 and 15, cycles 5931, 6287 and 8608), and frame 912 on port 3 arrived whole where the bench
-  requires an error block (cycle 135260). Port 3 carries the bench's frames with beat 2 held 40
-  cycles, which would fit the outcome of the beat-3 case in ``errors``, but the cause of any of the
-  four was not traced. The bench is left failing.
-- The specification (Frame stage) still states readiness as four fifths of the allowance only. The
-  ring bound for a frame that has waited (56 and 100 blocks) is held by the RTL and by this record,
-  not by that section.
+- A miss of the RTL remains. Ingress keeps a port's ``late`` flag from a frame that waited until the next frame opens, so
+  the next frame's first beat meets the waited-frame ring bound although that frame has not waited.
+  On an empty ring it then does not start with its first beat, against the specification (Frame
+  stage). The ingress-side bench fails on it in four of seeds 1 to 5, and ``make unit`` fails with it
+  (Waited-frame start in the ingress-side bench). The top-level testbench was not run for it.
+- The specification (Frame stage) gives both readiness conditions since 85e3783, with the 56 and 100
+  blocks derived from the eleven and 21 slots that a port can be granted in 66 cycles. It speaks of a
+  frame that has waited for a credit, which ingress takes as a frame with a cycle after its first
+  beat that brought none of its beats.
+- The ingress-side bench's late frame in the errors run is held only if its start block comes before
+  its last beat, and may end either way, so that run does not check the hold. Only the directed dry
+  frame must end short, and only on port 3 at 50GbE.
 - The beat-3 case requires the frame whole because it waited before it started. It would run short,
   and fail, if a port once started a frame within its first three beats. The new case's check of two
   idle blocks is met by a wide margin (383), since its beat is held 300 cycles, and it was not seen to

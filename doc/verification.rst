@@ -569,8 +569,9 @@ run had been failing unseen.
      -
      - Pass, 15.0
 
-``make unit`` fails in the ingress-side bench (``tests/unit/front_tb.sv``), which passes on the RTL of
-e810bce (Gaps). The back-end, reference self-test and calendar benches pass. ``make trace-compare`` and
+At 17cc215 ``make unit`` failed in the ingress-side bench (``tests/unit/front_tb.sv``), which passes on
+the RTL of e810bce, and the back-end, reference self-test and calendar benches passed (Waited-frame
+start in the ingress-side bench). ``make trace-compare`` and
 the four-state simulator's runs were not run for this change.
 
 Same-cycle cases
@@ -664,9 +665,9 @@ waited for a credit in mid-frame (30, 31 and 27 beats). Ingress clears its ``lat
 next frame opens, so ``open_late`` stays high between frames, and ``start_ready`` at the grant that
 found the new first beat alone required 56 ring blocks where the ring held none. By the specification
 (Frame stage) a frame that has not waited needs four fifths of the allowance only, and may start on its
-first beat. The RTL therefore misses the start rule here, and the check is kept. A scratch copy of
-ingress that ignores ``open_late`` outside an open frame passes seeds 1 to 5, which confirms the cause.
-The RTL was not changed.
+first beat, so the RTL missed the start rule here. A scratch copy of ingress that ignores ``open_late``
+outside an open frame passed seeds 1 to 5, which confirmed the cause. Since ed279f2 the ring bound
+counts only while ingress holds the frame open, and the check passes.
 
 Port 3's frame 912 is the directed dry frame, 1000 bytes with beat 2 held 40 cycles. The first grant
 after its first beat came 14 cycles later, when the frame had already waited after two beats of ten
@@ -709,9 +710,69 @@ frame holds beat 2 before its start gets the whole frame:
    * - Scratch, ``open_late`` ignored outside an open frame
      - After the change
      - Seeds 1 to 5 pass
+   * - ed279f2, the ring bound only while a frame is open
+     - After the change
+     - Seeds 1 to 5 pass
 
-``make unit`` stops at the ingress-side bench with the three first-beat failures of seed 1. The
-encoder, back units, reference self-test and calendar benches (seeds 1 to 5) pass when run alone.
+At 85e3783 ``make unit`` stopped at the ingress-side bench with the three first-beat failures of seed
+1. At ed279f2 with this bench, ``make unit`` passes, and so do ``make bench`` (12 of 12 runs) and
+``make restart-bench`` (Runs at ed279f2, below).
+
+.. list-table:: Runs at ed279f2, CPU seconds at -O0, four runs at a time
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - Run
+     - ``make bench``
+     - ``make restart-bench``
+   * - ``workload``
+     - Pass, 0.6
+     - Pass, 0.8
+   * - ``latency``
+     - Pass, 17.9
+     - Pass, 17.7
+   * - ``core_reset``
+     - Pass, 1.0
+     - Pass, 1.5
+   * - ``reg_reset``
+     - Pass, 0.6
+     - Pass, 0.8
+   * - ``credits``
+     - Pass, 12.0
+     - Pass, 11.6
+   * - ``errors``
+     - Pass, 4.7
+     - Pass, 5.2
+   * - ``markers``
+     - Pass, 1.0
+     - Pass, 1.1
+   * - ``stagger``
+     - Pass, 1.2
+     - Pass, 1.4
+   * - ``resume``
+     - Pass, 3.4
+     - Pass, 3.3
+   * - ``registers``
+     - Pass, 14.2
+     - Pass, 13.4
+   * - ``distances``
+     - Pass, 52.5
+     - Pass, 51.7
+   * - ``same_cycle``
+     - Pass, 55.6
+     - Pass, 59.0
+   * - ``restart``
+     -
+     - Pass, 28.3
+   * - ``restart_requests``
+     -
+     - Pass, 8.7
+   * - ``restart_grants``
+     -
+     - Pass, 7.7
+   * - ``restart_reset_route``
+     -
+     - Pass, 15.3
 
 Lane traces
 -----------
@@ -798,11 +859,6 @@ Gaps
   before the gap repair passed all those hits and failed only before marker groups. A next frame whole
   at hand when slot 0 of a codeword without markers comes is not reached.
 
-- A miss of the RTL remains. Ingress keeps a port's ``late`` flag from a frame that waited until the next frame opens, so
-  the next frame's first beat meets the waited-frame ring bound although that frame has not waited.
-  On an empty ring it then does not start with its first beat, against the specification (Frame
-  stage). The ingress-side bench fails on it in four of seeds 1 to 5, and ``make unit`` fails with it
-  (Waited-frame start in the ingress-side bench). The top-level testbench was not run for it.
 - The specification (Frame stage) gives both readiness conditions since 85e3783, with the 56 and 100
   blocks derived from the eleven and 21 slots that a port can be granted in 66 cycles. It speaks of a
   frame that has waited for a credit, which ingress takes as a frame with a cycle after its first

@@ -4,8 +4,7 @@
 // The FCS is folded a whole beat per cycle and finished over the two cycles after the last beat, and a
 // credit is returned whenever a port's free ring space covers one more credit than the sender holds.
 // A port whose ring and sender's credits together hold four fifths of its allowance is ready for the
-// frame stage to start a frame that is still arriving, and for a frame that has waited for a credit
-// its ring must also cover the reads of the 64 cycles that a later beat may follow its credit.
+// frame stage to start a frame that is still arriving.
 module ingress #(
   parameter int QUEUE_DEPTH = 16
 ) (
@@ -414,22 +413,13 @@ module ingress #(
   // Start readiness: ring blocks and the sender's credits cover four fifths of the allowance, 84 of 105
   // blocks for 50GbE and 168 of 210 for 100GbE. Below that the credits are still coming back, one a
   // cycle over the ports in turn, and may come more slowly than a 100GbE port's two lanes take blocks.
-  // A frame that has waited for a credit may spend each credit it holds 64 cycles after the credit was
-  // counted, so the credits do not fill the ring in time; for such a frame the ring itself must cover
-  // the reads until those beats are in. From the cycle sampled here to the ring write of a beat accepted
-  // 64 cycles after the latest credit counted in it are 66 cycles, in which a 50GbE port is granted at
-  // most eleven slots (56 blocks) and a 100GbE port at most 21 (100 blocks). A frame that first waits
-  // after the sample holds no credit when it waits, so its ring then holds the four fifths. The late
-  // flag outlives its frame until the next one opens, so it counts only while a frame is open.
+  // A frame that has waited needs its ring as well, which the top level adds.
   always_ff @(posedge clk) begin
     if (reset)
       start_ready <= '0;
     else
       for (int index = 0; index < 6; index++)
-        start_ready[index] <= port_active[index] &&
-                              committed[index] >= (hundred[index] ? 9'd168 : 9'd84) &&
-                              (!(open_frame[index] && open_late[index]) ||
-                               ring_count[index] >= (hundred[index] ? 8'd100 : 8'd56));
+        start_ready[index] <= port_active[index] && committed[index] >= (hundred[index] ? 9'd168 : 9'd84);
   end
 
   // Credits plus occupancy stay within the ring

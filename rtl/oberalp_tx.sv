@@ -146,6 +146,7 @@ module oberalp_tx
   logic [5:0][2:0] open_phase;
   logic [5:0]      open_late;
   logic [5:0]      start_ready;
+  logic [5:0]      frame_ready;
   logic            read_valid;
   logic [2:0]      read_port;
   logic [2:0]      read_bank;
@@ -246,6 +247,19 @@ module oberalp_tx
     .finish_fcs         (finish_fcs)
   );
 
+  // Start readiness of a frame that has waited
+  // Such a frame may spend each credit it holds 64 cycles after its count, so its ring must itself hold
+  // what the port can be granted until those beats are in: eleven slots (56 blocks) at 50GbE and 21
+  // (100 blocks) at 100GbE in 66 cycles. The late flag outlives its frame until the next one opens, so
+  // it counts only while a frame is open. The term stays out of ingress, whose synthesis as a unit of
+  // its own grew by 1,700 cells with any change to its readiness register.
+  always_comb begin
+    for (int index = 0; index < 6; index++)
+      frame_ready[index] = start_ready[index] &&
+                           (!(open_frame[index] && open_late[index]) ||
+                            ring_count[index] >= ((pair_mode[index / 2] && index % 2 == 0) ? 8'd100 : 8'd56));
+  end
+
   // Slot calendar
   logic       grant_valid;
   logic [2:0] grant_port;
@@ -313,7 +327,7 @@ module oberalp_tx
     .open_due           (open_due),
     .open_phase         (open_phase),
     .open_late          (open_late),
-    .start_ready        (start_ready),
+    .start_ready        (frame_ready),
     .abandon_valid      (abandon_valid),
     .abandon_port       (abandon_port),
     .read_valid         (read_valid),

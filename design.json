@@ -10,6 +10,7 @@
     "rtl/ingress.sv",
     "rtl/staging_buffer.sv",
     "rtl/frame_stage.sv",
+    "rtl/waited_ready.sv",
     "rtl/slot_calendar.sv",
     "rtl/scrambler.sv",
     "rtl/transcoder.sv",

@@ -248,17 +248,14 @@ module oberalp_tx
   );
 
   // Start readiness of a frame that has waited
-  // Such a frame may spend each credit it holds 64 cycles after its count, so its ring must itself hold
-  // what the port can be granted until those beats are in: eleven slots (56 blocks) at 50GbE and 21
-  // (100 blocks) at 100GbE in 66 cycles. The late flag outlives its frame until the next one opens, so
-  // it counts only while a frame is open. The term stays out of ingress, whose synthesis as a unit of
-  // its own grew by 1,700 cells with any change to its readiness register.
-  always_comb begin
-    for (int index = 0; index < 6; index++)
-      frame_ready[index] = start_ready[index] &&
-                           (!(open_frame[index] && open_late[index]) ||
-                            ring_count[index] >= ((pair_mode[index / 2] && index % 2 == 0) ? 8'd100 : 8'd56));
-  end
+  waited_ready u_waited_ready (
+    .start_ready (start_ready),
+    .open_frame  (open_frame),
+    .open_late   (open_late),
+    .ring_count  (ring_count),
+    .pair_mode   (pair_mode),
+    .frame_ready (frame_ready)
+  );
 
   // Slot calendar
   logic       grant_valid;

@@ -59,7 +59,7 @@
      .credit_idle     (credit_idle),
      .dropped_beat    (dropped_beat),
      .errored_frame   (errored_frame),
-@@ -277,6 +275,7 @@
+@@ -274,6 +272,7 @@
      .port_enable    (port_enable),
      .pair_mode      (pair_mode),
      .group_idle     (group_idle),
@@ -67,7 +67,7 @@
      .marker_spacing (marker_spacing),
      .grant_valid    (grant_valid),
      .grant_port     (grant_port),
-@@ -467,6 +466,8 @@
+@@ -464,6 +463,8 @@
      .test_enable   (scan_en),
      .pair_mode     (pair_mode),
      .group_idle    (group_idle),

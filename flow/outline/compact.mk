@@ -2,8 +2,9 @@
 
 # Floorplan
 # 1.5 times as wide as high and filled to 60% by cells, macros and spares at the start. The die is
-# 587 rows high, the tallest whole number of rows within the limit of 37,800 um2.
-export OUTLINE_DIE               = 237.762 158.49
+# 586 rows high, one row below the tallest within the limit of 37,800 um2, since with 587 rows the
+# netlist of release 1.6 fills only 59.4% of the core.
+export OUTLINE_DIE               = 237.33 158.22
 export OUTLINE_START_UTILIZATION = 0.595 0.605
 export CORE_UTILIZATION          = 60
 

@@ -1,4 +1,4 @@
-// Unit test of ingress, staging buffer and frame stage against a block-level model
+// Unit test of ingress, staging buffer, waited-frame readiness and frame stage against a block-level model
 `timescale 1ns/1ps
 
 module front_tb;
@@ -70,6 +70,7 @@ module front_tb;
   logic [5:0][2:0] open_phase;
   logic [5:0]      open_late;
   logic [5:0]      start_ready;
+  logic [5:0]      frame_ready;
   logic            read_valid;
   logic [2:0]      read_port;
   logic [2:0]      read_bank;
@@ -93,7 +94,8 @@ module front_tb;
 
   ingress ingress (.*);
   staging_buffer staging_buffer (.*);
-  frame_stage #(.SYMBOLS(SYMBOLS), .GRANT_JITTER(JITTER)) frame_stage (.*);
+  waited_ready waited_ready (.*);
+  frame_stage #(.SYMBOLS(SYMBOLS), .GRANT_JITTER(JITTER)) frame_stage (.*, .start_ready(frame_ready));
 
   localparam int FRAMES = 2048;
   localparam int FIFO = 512;

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit test of the ingress side: ingress, staging buffer and frame stage
+# Unit test of the ingress side: ingress, staging buffer, waited-frame readiness and frame stage
 # Usage: run_front.sh [first seed [number of seeds]]
 set -u
 
@@ -13,7 +13,8 @@ mkdir -p "$work"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --assert \
     --top-module front_tb -Mdir "$work" -o front_tb \
     "$root/models/fakeregfile_128x64.sv" "$root/rtl/sram_2p_128x64.sv" \
-    "$root/rtl/ingress.sv" "$root/rtl/staging_buffer.sv" "$root/rtl/frame_stage.sv" \
+    "$root/rtl/ingress.sv" "$root/rtl/staging_buffer.sv" "$root/rtl/waited_ready.sv" \
+    "$root/rtl/frame_stage.sv" \
     "$root/tests/unit/front_tb.sv" >"$work/build.log" 2>&1; then
   tail -n 30 "$work/build.log"
   echo "FAIL: front_tb did not build"

@@ -667,7 +667,10 @@ found the new first beat alone required 56 ring blocks where the ring held none.
 (Frame stage) a frame that has not waited needs four fifths of the allowance only, and may start on its
 first beat, so the RTL missed the start rule here. A scratch copy of ingress that ignores ``open_late``
 outside an open frame passed seeds 1 to 5, which confirmed the cause. Since ed279f2 the ring bound
-counts only while ingress holds the frame open, and the check passes.
+counts only while ingress holds the frame open, and the check passes. At c47dc53, e38cef5 and ed279f2
+the waited-frame term was part of ingress's ``start_ready``, and since da5c6db and 45be062 it sits with
+the same condition in the module ``waited_ready`` at the top level, because synthesis of the ingress
+unit grew by about 1,700 cells with any change to its readiness register.
 
 Port 3's frame 912 is the directed dry frame, 1000 bytes with beat 2 held 40 cycles. The first grant
 after its first beat came 14 cycles later, when the frame had already waited after two beats of ten

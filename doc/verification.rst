@@ -635,11 +635,12 @@ Unit benches
 serial encoder with all four state sources, the ingress side decoding every port's blocks back into
 frames over 30 seeds (including grants of one port one cycle apart), the calendar, transcoder and
 register port under every port map with staggered enables, and the reference model's self-test,
-which must fail on a flipped bit, a missing marker, a bad FCS and a short gap. The back units' bench
-transcodes by the same rule as the reference model. Its earlier model, which dropped bits 3 to 0 of
-the first control type, fails on the repaired transcoder at data bit 262 of slot 0, and the reference
-model's known answers fail on that rule with type nibbles 1, 7 and 8. ``make unit`` builds under
-``BUILD_DIR`` when it is set.
+which must fail on a flipped bit, a missing marker, a bad FCS and a short gap. The ingress-side bench
+places the waited-frame readiness (``waited_ready``) between ingress and the frame stage, as the top
+level does. The back units' bench transcodes by the same rule as the reference model. Its earlier
+model, which dropped bits 3 to 0 of the first control type, fails on the repaired transcoder at data
+bit 262 of slot 0, and the reference model's known answers fail on that rule with type nibbles 1, 7
+and 8. ``make unit`` builds under ``BUILD_DIR`` when it is set.
 
 A fifth bench (``tests/unit/calendar_tb.sv``) drives the slot calendar alone, over all eight port maps,
 with ``PORT_ENABLE`` writes at seeded random moments 30 to 200 cycles apart and the marker spacing
@@ -777,6 +778,101 @@ At 85e3783 ``make unit`` stopped at the ingress-side bench with the three first-
      -
      - Pass, 15.3
 
+Ingress-side bench with the top-level readiness
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress-side bench instantiates ingress, the staging buffer and the frame stage without the top
+level, so once the waited-frame term had moved into ``waited_ready`` the bench no longer saw it. At
+cf89c20 every seed failed the case with beat 2 held 40 cycles before the frame's start, which the
+specification (Frame stage) requires whole:
+
+::
+
+   FAIL cycle 135122: port 3: frame 916 ended with an error block
+
+Since 7155204 the bench places ``waited_ready`` between ingress's ``start_ready`` and the frame
+stage's, connected as in the top level, and ``tests/unit/run_front.sh`` builds it. The bench's checks
+are unchanged. The frame held before its start now waits for its ring and arrives whole:
+
+::
+
+   late beat before the start on port 3: gap from cycle 136442, start block in cycle 136498
+   front_tb PASS
+
+.. list-table:: Ingress-side bench, seeds 1 to 5, on the RTL of cf89c20
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Bench
+     - Result
+     - Wall seconds
+   * - Before, without ``waited_ready``
+     - All five seeds fail once, frame 916 ends with an error block (cycles 134476 to 136477)
+     - 18
+   * - 7155204, with ``waited_ready``
+     - All five seeds pass
+     - 19
+
+At 7155204 ``make unit`` passes in 88 s, ``make bench`` 12 of 12 runs in 127 s and ``make
+restart-bench`` 16 of 16 runs in 239 s, wall time with the build. No run's log holds a failed check
+or assertion. ``make trace-compare`` and the four-state simulator's runs were not run for this change.
+
+.. list-table:: Runs at 7155204, CPU seconds at -O0, four runs at a time
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - Run
+     - ``make bench``
+     - ``make restart-bench``
+   * - ``workload``
+     - Pass, 0.6
+     - Pass, 0.6
+   * - ``latency``
+     - Pass, 18.2
+     - Pass, 15.8
+   * - ``core_reset``
+     - Pass, 1.3
+     - Pass, 1.1
+   * - ``reg_reset``
+     - Pass, 0.6
+     - Pass, 0.6
+   * - ``credits``
+     - Pass, 12.5
+     - Pass, 10.6
+   * - ``errors``
+     - Pass, 5.5
+     - Pass, 5.5
+   * - ``markers``
+     - Pass, 1.3
+     - Pass, 0.9
+   * - ``stagger``
+     - Pass, 1.5
+     - Pass, 1.2
+   * - ``resume``
+     - Pass, 3.2
+     - Pass, 3.3
+   * - ``registers``
+     - Pass, 12.1
+     - Pass, 12.0
+   * - ``distances``
+     - Pass, 48.8
+     - Pass, 51.1
+   * - ``same_cycle``
+     - Pass, 50.7
+     - Pass, 57.5
+   * - ``restart``
+     -
+     - Pass, 27.3
+   * - ``restart_requests``
+     -
+     - Pass, 7.5
+   * - ``restart_grants``
+     -
+     - Pass, 7.2
+   * - ``restart_reset_route``
+     -
+     - Pass, 15.0
+
 Lane traces
 -----------
 
@@ -823,6 +919,8 @@ Gaps
   themselves, and the stuck order made lanes run short in every rejoin of port 2 under map 110 that
   was tried, not at one moment. The port 2 sweep that catches mutant 104 sets port 0's slot parity itself, but still relies on port 4
   keeping the parity it started with.
+- ``make unit`` runs the ingress-side bench on seed 1 only. Seeds 1 to 5 are run with
+  ``tests/unit/run_front.sh 1 5`` apart from it.
 - The testbench can't see the ring, so it checks credits plus the blocks not yet seen on the lane
   with a margin; the exact check is the RTL's own assertion that the ring never overflows.
 - The same-cycle run takes the access cycle from the specification's table of the register request,

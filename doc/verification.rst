@@ -633,7 +633,8 @@ Unit benches
 
 ``make unit`` runs four benches of the units' own authors: the encoder at 32 and 34 symbols against a
 serial encoder with all four state sources, the ingress side decoding every port's blocks back into
-frames over 30 seeds (including grants of one port one cycle apart), the calendar, transcoder and
+frames (including grants of one port one cycle apart; ``make unit`` runs seed 1, and
+``tests/unit/run_front.sh 1 30`` runs 30 seeds), the calendar, transcoder and
 register port under every port map with staggered enables, and the reference model's self-test,
 which must fail on a flipped bit, a missing marker, a bad FCS and a short gap. The ingress-side bench
 places the waited-frame readiness (``waited_ready``) between ingress and the frame stage, as the top

@@ -511,3 +511,34 @@ compares later runs with.
      - 0
      - ECO 0 added, moved, resized or removed, 108 spares (13 repeaters); 245.77 mW; port skew 11.6 ps
      - ``2026-12-23-release-1.5.1-signoff.rst``
+   * - Release 1.6 trial, full-size and compact bases, whole sign-offs with ``--record``
+     - ed279f2 (the waited-frame readiness in ingress)
+     - sign-off, SIGNOFF PASS (28 passed) each
+     - +31.3, +32.4
+     - 0
+     - +15.2, +12.3
+     - 1, 0
+     - 0
+     - 115,223 synthesized; full 9,296 added (layout check failed), 2,501 hold buffers, 247.30 mW;
+       compact start 60.54% (floorplan check failed), 246.22 mW; superseded
+     - ``2026-12-24-release-1.6-signoff.rst``
+   * - Release 1.6, full-size base, whole sign-off with ``--record``
+     - 45be062, cf89c20 (testbench cf89c20)
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +36.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 113,419 synthesized, 121,812 placed (8,393 added, 2,014 hold buffers); 245.20 mW; port skew 27.1 ps
+     - ``2026-12-24-release-1.6-signoff.rst``
+   * - Release 1.6, compact base, whole sign-off with ``--record``
+     - 45be062, cf89c20 (testbench cf89c20)
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +38.7
+     - 0
+     - +11.7
+     - 2
+     - 0
+     - 113,419 synthesized, 121,664 placed (8,245 added, 1,789 hold buffers); 245.26 mW; port skew 7.1 ps
+     - ``2026-12-24-release-1.6-signoff.rst``

@@ -19,18 +19,19 @@ places, the fill, the outline, the pins, the power grid and the clock trees are 
 restart can go in through the metal and via masks after the base's masks are made, and its views drop
 into a chip in place of the base's.
 
-This document describes release 1.5.1, which keeps release 1.5's RTL and layout inputs. All four
-configurations, the full-size base ``oberalp_tx`` and restart ``oberalp_tx_restart`` and the compact
-base ``oberalp_tx_compact`` and restart ``oberalp_tx_compact_restart``, were laid out from synthesis on
-the layout inputs of commit 31edc45. Each is judged by one whole sign-off run with ``--record``, which
-writes the run's figures to ``runs/signoff.csv`` and compares none, and none was run under the
-``--release`` bars. The full-size base was signed off in release 1.5, and the full-size restart and the
-compact base and restart in release 1.5.1 (``runs/2026-12-23-release-1.5-signoff.rst`` and
-``runs/2026-12-23-release-1.5.1-signoff.rst``). The views of all four were written by ``make handoff``
-from release 1.5's build and read back (Views, below). A chip takes the base, or the restart revision
-where it needs the per-port restart.
+This document describes release 1.6 (commit cf89c20). All four configurations, the full-size base
+``oberalp_tx`` and restart ``oberalp_tx_restart`` and the compact base ``oberalp_tx_compact`` and
+restart ``oberalp_tx_compact_restart``, were laid out from synthesis on that commit. The bases are
+each judged by one whole sign-off run with ``--record``, which writes the run's figures to
+``runs/signoff.csv`` and compares none (``runs/2026-12-24-release-1.6-signoff.rst``). The restart
+revisions were made by their ECOs on these bases and proved equal to their RTL, and their whole
+sign-off runs are still to come. ``make handoff`` was not run on this build, so the views and every
+view figure below (pins, insertion delays in the views, the abstract) are release 1.5's. The cells and
+wires of release 1.6 differ from them, and the compact die is one row lower, so a chip must take the
+views of release 1.6 once they are written. A chip takes the base, or the restart revision where it
+needs the per-port restart.
 
-.. list-table:: Status of the full-size revisions, release 1.5.1
+.. list-table:: Status of the full-size revisions, release 1.6
    :header-rows: 1
    :widths: 12 38 22 28
 
@@ -41,15 +42,13 @@ where it needs the per-port restart.
    * - Base
      - ``SIGNOFF PASS oberalp_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
        record``, and the project's layout, scan and reset checks pass
-     - release 1.5 run, sign-off with ``--record`` on the layout of 31edc45
-     - Nothing at sign-off. First-symbol latency at its limit of 14 cycles, hold at FF +12.6 ps
-       against the goal of 10 ps
+     - release 1.6 run, sign-off with ``--record`` on the layout of cf89c20
+     - Nothing at sign-off. First-symbol latency at its limit of 14 cycles. Views not written
    * - Restart
-     - ``SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels,
-       record``, and the project's layout, scan and reset checks pass
-     - release 1.5.1 run, sign-off with ``--record`` on the ECO of the 31edc45 base
-     - Nothing at sign-off. Setup at SS +15.5 ps, on a path from a restart flop through the ECO's
-       repeaters
+     - None yet in release 1.6. The ECO added, moved, resized and removed no cell, and the
+       equivalence step proved it equal to the patched RTL
+     - ECO of the cf89c20 base
+     - The whole sign-off run, and the views
 
 Release 1.5 changes the block's behaviour at its pins. The transcoder keeps bits 3 to 0 of the first control
 block's type, as IEEE 802.3 clause 91 has it (specification, Transcoding), so the lane words of every
@@ -57,7 +56,12 @@ transcoded block that holds a control block differ from those of all earlier rel
 ran dry is followed by two idle blocks, and a frame that is still arriving starts only once its port is
 ready (specification, Frame stage). The egress rule lets a sender serve other ports while a frame waits
 for a credit, each later beat of that frame within 64 cycles of its credit (interface document, Egress
-bus). A chip's receiver and its tests must take release 1.5's behaviour. The cells, wires, clock trees
+bus). A chip's receiver and its tests must take release 1.5's behaviour. Release 1.6 changes when a frame
+that has already waited for a credit may start: while ingress holds it open, its port's ring must hold
+56 blocks at 50GbE or 100 at 100GbE (specification, Frame stage). A sender that keeps the egress rule
+sees no difference but that such a frame is never cut, and the lane traces of the sustained workload
+equal release 1.5's. A sender that leaves a gap early in a frame, against the rule, may now find the
+frame held until it is whole rather than cut. The cells, wires, clock trees
 and pin positions of release 1.5 are new, so a chip that used the views of an earlier release takes
 every view of release 1.5, connects to the pins where its abstract places them, times its paths to the
 block again and balances its clock again (Clocks, below).
@@ -67,7 +71,7 @@ netlist paths from ``build/handoff/base`` to ``build/handoff/restart`` (or back)
 revision must come from the same folder, because the netlist, the SPEF and the SDC's reference pins
 only match each other. The abstract is the same for both, so the chip's floorplan and routing need
 no change. A ``PORT_COMMAND`` write does nothing in the base, and with no restart written the
-restart revision's outputs are those of release 1.5's RTL (commit f3f971c), cycle for cycle.
+restart revision's outputs are those of the base of release 1.6, cycle for cycle.
 The releases and freezes are listed with their commits and verdicts in ``RELEASES.rst``.
 
 Views
@@ -446,7 +450,8 @@ Compact outline
 ---------------
 
 The compact outline is the same netlist, laid out by the same flow with the compact outline's
-settings, in a die of 237.762 by 158.49 um (37,683 um2) that starts 60% full. It has a base and a
+settings, in a die of 237.33 by 158.22 um (37,550 um2) that starts 60% full. Release 1.6 made the die
+one row lower than release 1.5's 237.762 by 158.49 um, whose views the figures below still describe. It has a base and a
 restart revision like the full size, and the restart revision is again a metal-only change of the
 compact base. Its views are in ``build/handoff/compact`` and ``build/handoff/compact_restart``, made
 and read back by ``make handoff`` as the full size's are (``make handoff-base handoff-restart
@@ -454,7 +459,7 @@ OUTLINE=compact`` for these two alone). The compact views and the full-size view
 blocks. A chip takes one outline for all its groups, and its floorplan and timing follow that
 outline's abstract and Liberty.
 
-.. list-table:: Status of the compact revisions, release 1.5
+.. list-table:: Status of the compact revisions, release 1.6
    :header-rows: 1
    :widths: 12 38 22 28
 
@@ -463,15 +468,14 @@ outline's abstract and Liberty.
      - Run
      - Open
    * - Compact base
-     - No verdict. Its release 1.5 sign-off run stopped after the gatesim check, before IR drop,
-       clocks and constraints were judged, and every check that it reached passed. The project's
-       layout, scan and reset checks pass
-     - release 1.5 run, layout of 31edc45, to be made again
-     - A whole sign-off run
+     - ``SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record``, and the project's layout, scan and reset checks pass
+     - release 1.6 run, sign-off with ``--record`` on the layout of cf89c20
+     - Views not written
    * - Compact restart
-     - release 1.5 run stopped in its planted faults, no verdict
-     - release 1.5 run, ECO of the 31edc45 compact base
-     - The verdict of that run
+     - None yet in release 1.6. The ECO added, moved, resized and removed no cell
+     - ECO of the cf89c20 compact base
+     - The whole sign-off run, and the views
 
 What differs from the full size is given below. The rules, budgets and views described above hold for
 both outlines, and the figures above are the full size's.

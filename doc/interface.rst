@@ -351,7 +351,8 @@ credit, counter or ``STATUS`` bit. The cycles from the write to the lanes are gi
 (Restart revision).
 
 With no restart written, every output of the restart revision is identical, cycle for cycle, to that of
-release 1.5 under the same inputs.
+the base revision of release 1.6 under the same inputs. Over the sustained workload both equal release
+1.5's.
 
 What a restart does depends on whether the port is running (``STATUS`` bit n) in the access cycle. A
 port that is enabled and armed counts as running, and one that is enabled but not yet armed counts as

@@ -858,7 +858,8 @@ the even port. The port map changes only while the group is idle, and the group 
 again.
 
 Without a restart every added term is 0, so every flop takes the base's value in every cycle. The lane
-traces then equal those of release 1.5, the reference of the lane-trace comparison.
+traces of the sustained workload then equal those of release 1.5, the reference of the lane-trace
+comparison.
 
 Construction
 ~~~~~~~~~~~~

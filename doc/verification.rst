@@ -881,7 +881,8 @@ Lane traces
 ``tests/trace/first_verified_release`` (release 1.5, f3f971c, the first with the transmit repairs) and on
 the working tree, under the same testbench, and compares every lane word cycle by cycle. The first
 verified release's transcoder fails the workload under the repaired model, so it can no longer serve.
-At ca95b9e the traces of the workload run are equal over 2,180 cycles of lane words. It was seen to fail on a copy
+At ca95b9e, and again at 45be062 with the waited-frame readiness (both revisions), the traces of the
+workload run are equal over 2,180 cycles of lane words. It was seen to fail on a copy
 whose calendar window had been widened, which still passes the testbench but moves the lane words.
 
 Netlist checks

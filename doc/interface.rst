@@ -184,8 +184,8 @@ When ``rst_n`` falls, ``egress_ready`` falls at once, and at the next ``clk`` ed
 
 The beats of one port form whole frames: a beat with ``egress_sop``, then beats without either flag, then
 a beat with ``egress_eop`` (a frame of one beat cannot occur, since frames are 60 to 1518 bytes). Every
-beat but the last holds 40 bytes. The last holds 40 minus ``egress_empty`` bytes. ``egress_error`` is read
-with ``egress_eop`` only.
+beat but the last holds 40 bytes. The last holds 40 minus ``egress_empty`` bytes. ``egress_empty`` and
+``egress_error`` are read with ``egress_eop`` only.
 
 The sender presents the beats of a frame back to back until the frame first waits for a credit: beat k
 (the first is beat 0) must be accepted no later than k cycles after the first. A frame waits while the

@@ -25,11 +25,10 @@ restart ``oberalp_tx_compact_restart``, were laid out from synthesis on that com
 each judged by one whole sign-off run with ``--record``, which writes the run's figures to
 ``runs/signoff.csv`` and compares none (``runs/2026-12-24-release-1.6-signoff.rst``). The restart
 revisions were made by their ECOs on these bases and proved equal to their RTL, and their whole
-sign-off runs are still to come. ``make handoff`` was not run on this build, so the views and every
-view figure below (pins, insertion delays in the views, the abstract) are release 1.5's. The cells and
-wires of release 1.6 differ from them, and the compact die is one row lower, so a chip must take the
-views of release 1.6 once they are written. A chip takes the base, or the restart revision where it
-needs the per-port restart.
+sign-off runs are still to come. The views of both bases were written and read back by ``make
+handoff-base`` on this build, and the view figures below are theirs. The restart revisions' views of
+release 1.6 are not yet written. A chip takes the base, or the restart revision where it needs the
+per-port restart, once that revision is signed off.
 
 .. list-table:: Status of the full-size revisions, release 1.6
    :header-rows: 1
@@ -142,14 +141,15 @@ view is read, fails the target.
 sources a file, calls a procedure, names a misspelt port and a missing reference pin, an abstract
 without its ``clk`` pin, a timing view without the cell ``oberalp_tx``, a GDS without that top cell,
 and a fast view with the slow view's delays. In release 1.5's ``make handoff`` every view of the four
-configurations was read back and the check failed on every planted fault.
+configurations was read back and the check failed on every planted fault. In release 1.6 the views of
+both bases were read back and passed, and the planted faults were not run again.
 
 Pins
 ----
 
 Pins sit on the outline's edges, on M4 at the west and east edges and on M5 at the south edge. The
 north edge has none. Positions run from the lower left corner. These figures are read from the base
-revision's abstract of release 1.5 by ``make handoff``, and the restart revision has the same pins.
+revision's abstract of release 1.6 by ``make handoff-base``, and the restart revision has the same pins.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -162,12 +162,12 @@ revision's abstract of release 1.5 by ``make handoff``, and the restart revision
    * - West
      - M4
      - 338
-     - 10.572 to 134.220
+     - 7.596 to 104.556
      - ``egress_*``
    * - East
      - M4
      - 390
-     - 20.844 to 170.796
+     - 4.044 to 77.004
      - ``lane_valid``, ``lane_data``
    * - South
      - M5
@@ -185,7 +185,7 @@ revision's abstract of release 1.5 by ``make handoff``, and the restart revision
    * - ``rst_n``
      - 125.772
    * - ``reg_clk``
-     - 125.868
+     - 126.252
    * - ``clk``
      - 131.340
 
@@ -206,7 +206,7 @@ because the default via arrays break the spacing rules there.
 Static IR drop must stay within 3% of 0.7 V on each rail, from the chip's supply to the cells. The
 block's own drop, measured with the supply at its M8 pins, takes about half of that.
 
-.. list-table:: Static IR drop, base revision, 245.30 mW at TT (release 1.5 run, layout of 31edc45)
+.. list-table:: Static IR drop, base revision, 245.20 mW at TT (release 1.6 run, layout of cf89c20)
    :header-rows: 1
 
    * - Rail
@@ -224,7 +224,7 @@ block's own drop, measured with the supply at its M8 pins, takes about half of t
 
 The chip's grid must therefore hold its drop to the block's straps within what the table leaves to the
 chip on each rail. The figures rest on 1.5 mW in each 32x46 and 3 mW in each 128x64 register file,
-estimates beside the macros' own Liberty power. The restart revision's run of release 1.5.1 read the
+estimates beside the macros' own Liberty power. In release 1.5.1 the restart revision's run read the
 same drop on both rails as the base's.
 
 Clocks
@@ -261,38 +261,33 @@ ideal clocks OpenSTA takes the clock tree path back out of those arcs.
      - FF
      - Run
    * - ``clk``, mean at the port registers
-     - 247.6 ps
-     - 151.9 ps
-     - release 1.5 run, base sign-off, layout of 31edc45
+     - 244.1 ps
+     - 144.3 ps
+     - release 1.6 run, base sign-off, layout of cf89c20
    * - ``reg_clk``, mean at the port registers
-     - 66.8 ps
-     - 38.2 ps
+     - 65.1 ps
+     - 38.6 ps
      - the same
    * - ``clk``, clock tree path in the timing views, early to late
-     - 215.1 to 272.4 ps
-     - 134.1 to 161.4 ps
-     - release 1.5 base views, layout of 31edc45
+     - 197.9 to 277.0 ps
+     - 121.1 to 161.2 ps
+     - release 1.6 base views, layout of cf89c20
    * - ``reg_clk``, clock tree path in the timing views, early to late
-     - 42.8 to 48.9 ps
-     - 27.4 to 31.2 ps
+     - 43.7 to 51.4 ps
+     - 28.2 to 33.2 ps
      - the same
-   * - ``clk``, clock tree path in the restart revision's views
-     - 215.1 to 272.9 ps
-     - 134.2 to 161.5 ps
-     - release 1.5 restart views, ECO of the 31edc45 base
-   * - ``reg_clk``, clock tree path in the restart revision's views
-     - 42.8 to 49.0 ps
-     - 27.4 to 31.2 ps
-     - the same
+
+The restart revision's views of release 1.6 are not yet written. Its clock trees are the base's, and
+in release 1.5 its view figures were within 0.5 ps of the base's.
 
 The view figures are at the smallest input slew in the tables. For example, with ideal wiring to the
 block and ``egress_valid`` launched on the same ``clk`` edge as the one at the block's pin, the fast
-view of release 1.5's base asks for the input to stay 103.2 ps after that edge, and the slow view
-155.4 ps. Both are the first entry of the pin's hold table for a rising input. The chip meets this by
+view of release 1.6's base asks for the input to stay 84.3 ps after that edge, and the slow view
+120.2 ps. Both are the first entry of the pin's hold table for a rising input. The chip meets this by
 clocking its sender later or by delaying the data. The tree is built from LVT buffers. The register
 files' clock pins are hung on it after it is built, and sign-off measured the spread of ``clk`` at the
-port registers as 16.0 ps at SS. The tree's mean latency at SS in the table above compares with
-244.5 ps in releases 1.3 to 1.4.1, so a chip balanced to older views must be balanced again.
+port registers as 27.1 ps at SS. The tree's mean latency at SS in the table above compares with
+247.6 ps in release 1.5, so a chip balanced to older views must be balanced again.
 
 Resets
 ------
@@ -344,9 +339,8 @@ Test
      - 16
      - Chain outputs
 
-In release 1.5's full-size base there are 16 chains of 1,146 or 1,147 flops (18,346 scan flops, the
-46 spare flops among them), stitched by clock leaf once the clock tree stands, so that 437 of the hops
-between the 18,285 flops on ``clk`` join flops of two leaves. One chain holds the 61 ``reg_clk``
+In release 1.6's full-size base there are 16 chains of 1,147 flops (18,352 scan flops, the spare flops
+among them), stitched by clock leaf once the clock tree stands. One chain holds the 61 ``reg_clk``
 registers first and then ``clk`` registers, with one lockup latch on ``reg_clk`` between the two
 parts. In shift mode (``shift.sdc``) ``scan_en`` and ``scan_mode`` are 1 and both clocks come from the
 tester in phase at 100 MHz. The tester holds both resets released while it clocks. In function both
@@ -394,8 +388,8 @@ driver and a 5 fF load. The early budget of every port is 0.
      - 178 ps
      - 4 ns each way
 
-For example, at SS the full-size base's ``clk`` registers see an edge 247.6 ps after the ``clk`` pin
-(release 1.5 run), so an ``egress_data`` bit may reach its pin up to 445 ps after that, 692.6 ps after
+For example, at SS the full-size base's ``clk`` registers see an edge 244.1 ps after the ``clk`` pin
+(release 1.6 run), so an ``egress_data`` bit may reach its pin up to 445 ps after that, 689.1 ps after
 the edge at the pin.
 A lane output is valid at its pin 356 ps before the next edge at the block's registers, and that
 is the time the chip's path from the pin to its register has.
@@ -451,7 +445,7 @@ Compact outline
 
 The compact outline is the same netlist, laid out by the same flow with the compact outline's
 settings, in a die of 237.33 by 158.22 um (37,550 um2) that starts 60% full. Release 1.6 made the die
-one row lower than release 1.5's 237.762 by 158.49 um, whose views the figures below still describe. It has a base and a
+one row lower than release 1.5's 237.762 by 158.49 um. It has a base and a
 restart revision like the full size, and the restart revision is again a metal-only change of the
 compact base. Its views are in ``build/handoff/compact`` and ``build/handoff/compact_restart``, made
 and read back by ``make handoff`` as the full size's are (``make handoff-base handoff-restart
@@ -479,8 +473,8 @@ outline's abstract and Liberty.
 
 What differs from the full size is given below. The rules, budgets and views described above hold for
 both outlines, and the figures above are the full size's.
-The supply straps run as in the full size, 14 for each rail from x = 2.052 to 235.71 um. The context
-register files stand as two columns of seven in the middle of the block (x 118.9 to 133.0 um) instead
+The supply straps run as in the full size, 14 for each rail from x = 2.052 to 235.278 um. The context
+register files stand as two columns of seven in the middle of the block (x 118.7 to 132.8 um) instead
 of four columns, which a chip sees only through the abstract's obstructions.
 
 .. list-table:: Signal pins by edge, compact outline
@@ -493,36 +487,36 @@ of four columns, which a chip sees only through the abstract's obstructions.
    * - West
      - M4
      - 338
-     - 5.676 to 101.004
+     - 10.956 to 105.708
    * - East
      - M4
      - 390
-     - 2.412 to 70.860
+     - 3.660 to 74.700
    * - South
      - M5
      - 113
-     - 0.780 to 236.940
+     - 0.780 to 235.692
 
 .. list-table:: Clock and reset entries, compact outline, south edge, M5
    :header-rows: 1
 
    * - Port
      - x (um)
-   * - ``reg_rst_n``
-     - 112.908
-   * - ``rst_n``
-     - 113.004
    * - ``clk``
-     - 113.100
+     - 112.716
    * - ``reg_clk``
-     - 118.956
+     - 124.428
+   * - ``rst_n``
+     - 124.524
+   * - ``reg_rst_n``
+     - 124.620
 
-The pin figures are read from the compact base's abstract of release 1.5 by ``make handoff``, and the
-compact restart revision has the same pins. In this outline ``clk`` lies west of ``reg_clk``.
+The pin figures are read from the compact base's abstract of release 1.6 by ``make handoff-base
+OUTLINE=compact``, and the compact restart revision has the same pins. In this outline ``clk`` lies west of ``reg_clk``.
 
 The compact outline leaves the register files' clock pins on the clock net when the tree is built, so
 the tree builder gives each a leaf buffer of its own and balances it with the registers. The project's layout check measured the spread of ``clk`` at the
-registers as 11.2 ps at SS in the compact base and 17.2 ps in the full-size base (release 1.5 run).
+registers as 12.4 ps at SS in the compact base and 20.1 ps in the full-size base (release 1.6 run).
 A chip that balances its clock to the block takes the compact outline's own insertion delays.
 
 .. list-table:: Insertion delay of ``clk`` and ``reg_clk``, compact outline
@@ -533,23 +527,17 @@ A chip that balances its clock to the block takes the compact outline's own inse
      - FF
      - Run
    * - ``clk``, clock tree path in the timing views, early to late
-     - 175.1 to 210.6 ps
-     - 106.0 to 131.9 ps
-     - release 1.5 compact base views, layout of 31edc45
+     - 188.2 to 215.5 ps
+     - 114.9 to 132.7 ps
+     - release 1.6 compact base views, layout of cf89c20
    * - ``reg_clk``, clock tree path in the timing views, early to late
-     - 38.0 to 44.1 ps
-     - 23.3 to 27.3 ps
-     - the same
-   * - ``clk``, clock tree path in the compact restart revision's views
-     - 175.4 to 210.8 ps
-     - 106.2 to 131.9 ps
-     - release 1.5 compact restart views, ECO of the 31edc45 compact base
-   * - ``reg_clk``, clock tree path in the compact restart revision's views
-     - 38.0 to 44.2 ps
-     - 23.3 to 27.3 ps
+     - 40.4 to 47.5 ps
+     - 25.5 to 30.0 ps
      - the same
 
-All view figures are at the smallest input slew. The compact outline's IR drop and mean clock arrival were not judged in release 1.5.
+All view figures are at the smallest input slew. The compact restart revision's views of release 1.6
+are not yet written. The compact base's sign-off run of release 1.6 read a static IR drop of 1.43% on
+VDD and 1.62% on VSS.
 
 Estimates
 ---------

@@ -64,8 +64,9 @@ The project's floorplan, layout, scan and reset checks pass on both bases. The r
 ECOs were made on these bases (0 cells added, moved, resized or removed, the restart logic on spares),
 their equivalence step and the restart register's proof pass, and their testbench runs pass, but
 their whole sign-off runs, which take about two hours each, are still to come. Their last verdicts,
-of release 1.5.1, judged the RTL before this mend and do not carry over. ``make handoff`` was not run
-on this build, so the view figures of the integration document are release 1.5's.
+of release 1.5.1, judged the RTL before this mend and do not carry over. ``make handoff-base`` wrote
+and read back the views of both bases on this build, and the restart revisions' views are not yet
+written.
 
 Each run renewed its configuration's rows of ``runs/signoff.csv`` (``--record``), so sign-off's
 ``record`` bar was not applied. ``RELEASES.rst`` lists every release and freeze with its commit and
@@ -359,7 +360,7 @@ The following are closed:
   decode
 - the project's floorplan, layout, scan-shift and reset checks on every layout, each seen to fail on
   planted faults
-- the integration notes, and the hand-off views of all four configurations of release 1.5
+- the integration notes, and the hand-off views of both bases of release 1.6, written and read back
 - release 1.6: all four configurations laid out again from synthesis, and the full-size and compact
   bases each signed off by a whole run, with the project's checks passing on both
 
@@ -371,8 +372,8 @@ Open
 - The whole sign-off runs of both restart revisions in release 1.6. Their ECOs, equivalence steps,
   testbench runs, the restart register's proof and the lane-trace comparison pass on the build of
   cf89c20, and their verdicts of release 1.5.1 judged the RTL before the waited-frame mend.
-- ``make handoff`` was not run on the build of release 1.6, so the views, and the view figures of the
-  integration document, are release 1.5's (and, for the compact outline, of its die one row higher).
+- The restart revisions' views of release 1.6 are not written, and ``make test-check-views`` was not
+  run again in release 1.6.
 - The compact outline's global routes end with two gcell edges one track over the capacity reserved
   for detailed routing, where the goal is none. Detailed routing closed them with no violation.
 - In the compact base the restart takes 15 of the distributor region's 20 OR2 spares, more than half,

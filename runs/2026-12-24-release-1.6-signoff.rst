@@ -235,5 +235,7 @@ What was not run
 The whole sign-off runs of both restart revisions were not made in release 1.6, for want of time in
 the session. Each takes about two hours, and one whole run at a time is the rule. Their ECOs,
 ``make restart-equivalence`` of both outlines, ``make restart-bench``, ``make restart-decode-proof`` and
-``make restart-trace-compare`` passed on this build. ``make handoff`` was not run, and no configuration
-was judged under the release bars.
+``make restart-trace-compare`` passed on this build. ``make handoff-base`` of both outlines wrote and
+read back the bases' views (every read-back check passed), and the integration document takes its
+view figures from them. The restart revisions' views and ``make test-check-views`` were not run, and
+no configuration was judged under the release bars.

@@ -229,6 +229,13 @@ LVS traced 123,132 nets with no open or short, DRC found 0 violations, the mutan
 30 and 19 of 20, and coverage read 98.6% and 97.7%. Every goal passed, hold at FF with 1.7 ps to spare.
 The project's layout, scan and reset checks passed.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 948ada5 with an empty HOME passed 9 of 9 steps in 1,054 s, among them
+the compact outline's layout through placement with its floorplan check on the new die. The later
+commits change documents only.
+
 What was not run
 ----------------
 

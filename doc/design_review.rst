@@ -430,14 +430,14 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - The sizes table gave the compact core 587 rows, which is the die's height; the core is 571. A
        start of 60.1% fails a check held to 60%
      - minor
-     - The table gives 571 rows for the core and 587 for the die; the floorplan check holds the start
-       to 59.5 to 60.5%
-     - Floorplan check: 60.13% on the release 1.5 build
+     - The table gives the core's rows apart from the die's (570 and 586 since release 1.6); the
+       floorplan check holds the start to 59.5 to 60.5%
+     - Floorplan check: 59.85% on the release 1.6 build
    * - C2
      - Placement at a density of 0.70 has little room above the start once the channels are blocked
      - serious
      - One column a bank frees 32 um of the core's width; the 2 um gaps lie inside the macros' keep-outs
-     - Global placement ended at its overflow target; 62.8% final utilization on the release 1.5 build
+     - Global placement ended at its overflow target; 62.6% final utilization on the release 1.6 build
    * - C3
      - The region east of the banks shrinks by 24% and the fold overflows global routing there
      - minor
@@ -467,13 +467,13 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - Static drop rises 1.23 times on average with the power density
      - minor
      - None
-     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%) in release 1.4.1's run at c321cc3; not judged in release 1.5
+     - Sign-off ``ir``: 1.43% on VDD, 1.62% on VSS (limit 3%) in release 1.6's run at cf89c20
    * - C8
      - The 320-bit bus to the fold crosses the banks in the loop's cycle
      - minor
      - None
-     - Placed setup at SS +55.1 ps on the release 1.5 build, and sign-off's slack check met all 48 items
-       before its run was killed; release 1.4.1's run at c321cc3 read +34.0 ps at SS and +12.3 ps hold at FF
+     - Placed setup at SS +43.9 ps on the release 1.6 build; release 1.6's run at cf89c20 read +38.7 ps
+       at SS and +11.7 ps hold at FF
    * - C9
      - The staging columns have no crossing and 25% less open core beside them
      - minor
@@ -490,7 +490,8 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - serious
      - The register files' clock pins stay on the clock net for the tree builder
        (``runs/2026-12-22-clock-port-skew.rst``)
-     - Layout check: 8.6 ps at SS; sign-off ``clocks``: 7.9 ps at SS, 10.1 ps at FF
+     - Release 1.6 at cf89c20: layout check 7.1 ps at SS, 6.8 ps at FF; sign-off ``clocks`` 7.1 ps at
+       SS, 5.9 ps at FF
    * - D1
      - The pin edges face logic with no channel, and escapes take up to 57% of M4 there
      - minor
@@ -510,8 +511,8 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - The 11.3 um strip below the banks holds the clock root, resets, register port and calendar control
      - minor
      - None
-     - Setup and hold as C8; global routing as C3; ``clk`` latency 240.1 ps at SS in release 1.4.1's run
-       (full size 244.5)
+     - Setup and hold as C8; global routing as C3; ``clk`` latency 219.2 ps at SS in release 1.6's run
+       (full size 244.1)
    * - D5
      - Spare windows near the banks keep only slivers, and the grid's west column lands on the staging
        macros
@@ -545,7 +546,7 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
        2.6 M7 straps cross the pair
      - serious
      - None
-     - Sign-off ``ir``: 1.72% on VDD, 1.63% on VSS (limit 3%) in release 1.4.1's run at c321cc3; not judged in release 1.5
+     - Sign-off ``ir``: 1.43% on VDD, 1.62% on VSS (limit 3%) in release 1.6's run at cf89c20
    * - D11
      - A base closed at zero overflow leaves the metal-only restart little room
      - minor

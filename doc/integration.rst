@@ -3,7 +3,7 @@ Oberalp-MAC transmit group: integration
 
 ``oberalp_tx`` is delivered as one flat hard block in ASAP7, 263.25 by 175.5 um, with its own power
 grid, two clock trees and 19 register-file macros inside. A compact derivative of the same netlist,
-237.762 by 158.49 um, serves a part with smaller slots (Compact outline, below). A chip places it as a macro, feeds VDD and
+237.33 by 158.22 um, serves a part with smaller slots (Compact outline, below). A chip places it as a macro, feeds VDD and
 VSS to its M8 straps, brings the two clocks and two resets to the south edge, and times it from its
 Liberty views or, flat, from its netlist and SPEF. This document gives what the chip team needs for
 that. Function and registers are in the interface document, and the reasons behind the floorplan
@@ -24,11 +24,12 @@ This document describes release 1.6 (commit cf89c20). All four configurations, t
 restart ``oberalp_tx_compact_restart``, were laid out from synthesis on that commit. The bases are
 each judged by one whole sign-off run with ``--record``, which writes the run's figures to
 ``runs/signoff.csv`` and compares none (``runs/2026-12-24-release-1.6-signoff.rst``). The restart
-revisions were made by their ECOs on these bases and proved equal to their RTL, and their whole
-sign-off runs are still to come. The views of both bases were written and read back by ``make
-handoff-base`` on this build, and the view figures below are theirs. The restart revisions' views of
-release 1.6 are not yet written. A chip takes the base, or the restart revision where it needs the
-per-port restart, once that revision is signed off.
+revisions were made by their ECOs on these bases and proved equal to their RTL. The full-size restart
+revision is signed off by its own whole run, and the compact restart revision's run is still to come.
+The views of both bases and of the full-size restart revision were written and read back by ``make
+handoff-base`` and ``make handoff-restart`` on this build, and the view figures below are the bases'.
+The compact restart revision's views of release 1.6 are not yet written. A chip takes the base, or
+the restart revision where it needs the per-port restart, once that revision is signed off.
 
 .. list-table:: Status of the full-size revisions, release 1.6
    :header-rows: 1
@@ -42,12 +43,13 @@ per-port restart, once that revision is signed off.
      - ``SIGNOFF PASS oberalp_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
        record``, and the project's layout, scan and reset checks pass
      - release 1.6 run, sign-off with ``--record`` on the layout of cf89c20
-     - Nothing at sign-off. First-symbol latency at its limit of 14 cycles. Views not written
+     - Nothing at sign-off. First-symbol latency at its limit of 14 cycles
    * - Restart
-     - None yet in release 1.6. The ECO added, moved, resized and removed no cell, and the
-       equivalence step proved it equal to the patched RTL
-     - ECO of the cf89c20 base
-     - The whole sign-off run, and the views
+     - ``SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels,
+       record``, and the project's layout, scan and reset checks pass. The ECO added, moved, resized
+       and removed no cell
+     - release 1.6 run, sign-off with ``--record`` on the ECO of the cf89c20 base
+     - Nothing at sign-off. First-symbol latency at its limit of 14 cycles
 
 Release 1.5 changes the block's behaviour at its pins. The transcoder keeps bits 3 to 0 of the first control
 block's type, as IEEE 802.3 clause 91 has it (specification, Transcoding), so the lane words of every
@@ -142,7 +144,8 @@ sources a file, calls a procedure, names a misspelt port and a missing reference
 without its ``clk`` pin, a timing view without the cell ``oberalp_tx``, a GDS without that top cell,
 and a fast view with the slow view's delays. In release 1.5's ``make handoff`` every view of the four
 configurations was read back and the check failed on every planted fault. In release 1.6 the views of
-both bases were read back and passed, and the planted faults were not run again.
+both bases and of the full-size restart revision were read back and passed, and the check failed on
+every planted fault again.
 
 Pins
 ----
@@ -277,8 +280,8 @@ ideal clocks OpenSTA takes the clock tree path back out of those arcs.
      - 28.2 to 33.2 ps
      - the same
 
-The restart revision's views of release 1.6 are not yet written. Its clock trees are the base's, and
-in release 1.5 its view figures were within 0.5 ps of the base's.
+The restart revision's clock trees are the base's, and its views of release 1.6 differ from the
+base's only in the ``reg_clk`` paths, by 0.1 ps (28.3 to 33.2 ps at FF, 43.8 to 51.5 ps at SS).
 
 The view figures are at the smallest input slew in the tables. For example, with ideal wiring to the
 block and ``egress_valid`` launched on the same ``clk`` edge as the one at the block's pin, the fast
@@ -465,7 +468,7 @@ outline's abstract and Liberty.
      - ``SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt,
        levels, faults, record``, and the project's layout, scan and reset checks pass
      - release 1.6 run, sign-off with ``--record`` on the layout of cf89c20
-     - Views not written
+     - Nothing at sign-off
    * - Compact restart
      - None yet in release 1.6. The ECO added, moved, resized and removed no cell
      - ECO of the cf89c20 compact base

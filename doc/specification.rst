@@ -598,22 +598,22 @@ Compact outline
 ~~~~~~~~~~~~~~~
 
 A cost-reduced part gives each group a smaller slot, so the same netlist is also laid out in a compact
-outline. The die is 237.762 by 158.49 um (37,683 um2, 18% less than the full size), still 1.5 times as
-wide as high, and its core of 233.66 by 154.17 um starts 60% full of cells, macros and spares (21,655
-um2, against 48.8% in the full size). Everything else follows the full-size floorplan, scaled to the
+outline. The die is 237.33 by 158.22 um (37,550 um2, 19% less than the full size), still 1.5 times as
+wide as high, and its core of 233.23 by 153.90 um starts 60% full of cells, macros and spares (about
+21,480 um2 in release 1.6, against 48.4% in the full size). Everything else follows the full-size floorplan, scaled to the
 core. The outline's settings are the only difference between the two layouts.
 
 The macros keep their order and their shares of the core's width. The staging banks start at a tenth
-of it (25.4 um), as columns of three and two 128x64 macros. The context banks start at half (118.9 um),
+of it (23.3 um), as columns of three and two 128x64 macros. The context banks start at half (116.6 um),
 and there the compact core differs. In the full size's four columns of context macros, only M6 runs
 east to west over the register files, and in this core the routes from the transcoder to the encoder
 overfilled it along the parity bank's pin edge (55 gcell edges over capacity at global routing). Each
 context bank therefore stands as one column of seven, the residue bank's pins facing the transcoder
 and the parity bank's the encoder, back to back 2 um apart, so the banks take 14.2 um of the core's
 width instead of 46.3. Each column parts after its lower four macros at the crossing, and is then
-131.6 um high, centred with 11.3 um above and below. The staging column of three is 104.8 um.
+131.6 um high, centred with 11.2 um above and below. The staging column of three is 104.8 um.
 
-The pins keep their edges. The 338 egress pins take about 98 um of the 158.5 um west edge, the 390 lane
+The pins keep their edges. The 338 egress pins take about 98 um of the 158.2 um west edge, the 390 lane
 pins about 68 um of the east edge, and the 113 pins of the south edge keep the clock and reset entries
 within 6 um of its middle. The grid is the full size's, which now carries the same power over 18% less
 area (6.5 mW per 1,000 um2 instead of 5.3). Global placement aims at a density of 0.70 instead of
@@ -656,13 +656,13 @@ Sizes and margins
      - about 770 ps of 862
      - Clock to Q, select, eight or nine XOR2 levels, setup, 5% derate
    * - Full-size core
-     - 259.15 by 171.18 um, 48.8% at the start
-     - 21,655 um2 of cells, macros and spares in a die of 263.25 by 175.5 um
+     - 259.15 by 171.18 um, 48.4% at the start
+     - About 21,480 um2 of cells, macros and spares in release 1.6, in a die of 263.25 by 175.5 um
    * - Compact core
-     - 233.66 by 154.17 um, 571 rows, 60.1% at the start
-     - The same area in a die of 237.762 by 158.49 um (37,683 um2, at most 37,800)
+     - 233.23 by 153.90 um, 570 rows, 60% at the start
+     - The same area in a die of 237.33 by 158.22 um (37,550 um2, at most 37,800)
    * - Context column in the compact core
-     - 131.6 um of 154.17
+     - 131.6 um of 153.90
      - Seven 16.8 um macros, five 2 um gaps and the 4 um crossing
    * - Clock spread at the port registers
      - 44.4 ps, goal 34.4 ps

@@ -28,7 +28,7 @@ restart revision is the same metal-only ECO on the compact base.
    * - ``oberalp_tx_restart``
      - restart
      - full size
-     - laid out in release 1.6 by its ECO, whole sign-off run still to come
+     - signed off, release 1.6
    * - ``oberalp_tx_compact``
      - base
      - compact, 237.33 by 158.22 um (37,550 um2, at most 37,800), from 59.85% starting utilization
@@ -55,18 +55,20 @@ revisions.
 All four configurations were laid out from synthesis on cf89c20, the compact outline one row lower
 than before so that it starts within its range. The full-size and compact bases are each judged by
 one whole sign-off run with ``--record``, one run at a time, on the testbench of cf89c20
-(``runs/2026-12-24-release-1.6-signoff.rst``)::
+(``runs/2026-12-24-release-1.6-signoff.rst``). The restart revisions were made by their ECOs on these
+bases (0 cells added, moved, resized or removed, the restart logic on spares), and the full-size
+restart revision is judged by its own whole run in the same way::
 
     SIGNOFF PASS oberalp_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The project's floorplan, layout, scan and reset checks pass on both bases. The restart revisions'
-ECOs were made on these bases (0 cells added, moved, resized or removed, the restart logic on spares),
-their equivalence step and the restart register's proof pass, and their testbench runs pass, but
-their whole sign-off runs, which take about two hours each, are still to come. Their last verdicts,
-of release 1.5.1, judged the RTL before this mend and do not carry over. ``make handoff-base`` wrote
-and read back the views of both bases on this build, and the restart revisions' views are not yet
-written.
+The project's floorplan, layout, scan and reset checks pass on all three. The compact restart
+revision's equivalence step, the restart register's proof and its testbench runs pass, and its whole
+sign-off run, which takes close to three hours, is still to come. Its last verdict, of release 1.5.1,
+judged the RTL before this mend and does not carry over. ``make handoff-base`` and ``make
+handoff-restart`` wrote and read back the views of both bases and of the full-size restart revision
+on this build, and ``make test-check-views`` failed on every planted fault.
 
 Each run renewed its configuration's rows of ``runs/signoff.csv`` (``--record``), so sign-off's
 ``record`` bar was not applied. ``RELEASES.rst`` lists every release and freeze with its commit and
@@ -77,8 +79,9 @@ Targets and results
 -------------------
 
 Every figure of the bases comes from the release 1.6 sign-off run of its configuration, or from the
-project's check that its row names, on the build of cf89c20. The restart revisions' figures come from
-their ECO logs and the project's own steps on the same build.
+project's check that its row names, on the build of cf89c20, and so do the full-size restart
+revision's. The compact restart revision's figures come from its ECO log and the project's own steps
+on the same build.
 
 There is one level, so flat timing across a hierarchy does not apply. The register files have typical
 timing views only, so every figure that rests on them (setup, hold, power and IR drop) is an estimate
@@ -179,9 +182,10 @@ Base revision
 Restart revision
 ~~~~~~~~~~~~~~~~
 
-``oberalp_tx_restart`` was made in release 1.6 by its ECO on the base above, and its whole sign-off
-run is still to come. The figures below are the ECO's and those of the project's own steps on the same
-build. Rows without a figure of their own are those of the base, whose cells and places the ECO keeps.
+``oberalp_tx_restart`` was made in release 1.6 by its ECO on the base above and signed off by its own
+whole run (``SIGNOFF PASS oberalp_tx_restart: 30 passed``), on the testbench of cf89c20 with the
+restart revision's bench patch. Rows without a figure of their own are those of the base, whose cells
+and places the ECO keeps.
 
 .. list-table::
    :header-rows: 1
@@ -190,20 +194,45 @@ build. Rows without a figure of their own are those of the base, whose cells and
      - Limit
      - Measured
      - Run
-   * - Whole sign-off run
-     - SIGNOFF PASS
-     - not yet run in release 1.6
-     - sign-off
-   * - Cells added, moved, resized and removed by the ECO
-     - 0 each
-     - 0 each. 110 spares rewired (13 of them as repeaters), 7 base cells disconnected and tied, 188
-       nets rerouted by the ECO's count
-     - ECO log
-   * - Setup at SS and hold at FF on the ECO's routes
+   * - Cells added, moved, resized and removed by the ECO; ports, pins, outline, clock tree and the
+       base's layers
+     - 0 each; no change
+     - 0 each, no change. 110 spares rewired (13 of them as repeaters), 7 base cells disconnected and
+       tied; 197 nets rerouted by sign-off's count, 188 by the ECO's
+     - sign-off (``frozen``, goals), ECO log
+   * - Setup at SS, TT and FF, and shift setup at SS
      - no negative slack
-     - +14.8 ps and +13.4 ps by the ECO's own timing, which reads the base at +14.8 and +13.3 (sign-off
-       read the base at +36.4 and +14.3). Estimate
-     - ECO log
+     - all 48 slack items met. Func +36.6 ps at SS, +232.9 at TT, +279.6 at FF. Shift +564.0 at SS.
+       Estimate
+     - sign-off
+   * - Hold
+     - no negative slack
+     - +14.1 ps at FF, +22.7 at TT, +41.3 at SS. Estimate
+     - sign-off
+   * - Power at the sustained workload, TT
+     - none for this revision (the base's goal is 248.2 mW)
+     - 245.20 mW. Estimate
+     - sign-off
+   * - First lane word after a restart (``restart_first_word_cycles``)
+     - goal at most 18 cycles
+     - 17 cycles
+     - sign-off
+   * - Planted faults of the restart (marker, parity, residue)
+     - each caught
+     - 3 of 3
+     - sign-off
+   * - Port skew of ``clk`` at SS, static IR drop per rail
+     - at most 44.4 ps; at most 3%
+     - 27.1 ps; 1.48% and 1.56%. Estimate
+     - sign-off
+   * - DRC, LVS
+     - clean
+     - 0 violations, LVS passed (123,377 nets)
+     - sign-off
+   * - Coverage, lines and branches, and mutants caught, all and control
+     - 90%, 85% and 70%
+     - 98.6% and 97.7%, 30 of 30 and 19 of 20
+     - sign-off
    * - Equivalence with the patched RTL
      - proved
      - proved by the equivalence step
@@ -215,11 +244,18 @@ build. Rows without a figure of their own are those of the base, whose cells and
    * - Testbench runs with their checkers
      - every run passes
      - 16 of 16
-     - ``make restart-bench``
+     - ``make restart-bench``, sign-off
    * - Lane traces with no restart written, against release 1.5's RTL (f3f971c)
      - identical
      - 2,180 cycles equal
      - ``make restart-trace-compare``
+   * - Scan chains, layout, shift and reset checks
+     - pass
+     - pass, 16 chains of 1,147 flops
+     - layout, scan and reset checks
+
+The worst setup path at SS is the base's, from ``u_slot_calendar.reserve[2][2]`` to
+``u_slot_calendar.sooner[8]``.
 
 Compact outline
 ~~~~~~~~~~~~~~~
@@ -360,20 +396,21 @@ The following are closed:
   decode
 - the project's floorplan, layout, scan-shift and reset checks on every layout, each seen to fail on
   planted faults
-- the integration notes, and the hand-off views of both bases of release 1.6, written and read back
+- the integration notes, and the hand-off views of both bases and the full-size restart revision of
+  release 1.6, written and read back
 - release 1.6: all four configurations laid out again from synthesis, and the full-size and compact
-  bases each signed off by a whole run, with the project's checks passing on both
+  bases and the full-size restart revision each signed off by a whole run, with the project's checks
+  passing on all three
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Open
 ----
 
-- The whole sign-off runs of both restart revisions in release 1.6. Their ECOs, equivalence steps,
+- The whole sign-off run of the compact restart revision in release 1.6. Its ECO, equivalence step,
   testbench runs, the restart register's proof and the lane-trace comparison pass on the build of
-  cf89c20, and their verdicts of release 1.5.1 judged the RTL before the waited-frame mend.
-- The restart revisions' views of release 1.6 are not written, and ``make test-check-views`` was not
-  run again in release 1.6.
+  cf89c20, and its verdict of release 1.5.1 judged the RTL before the waited-frame mend. Its views
+  of release 1.6 are not written.
 - The compact outline's global routes end with two gcell edges one track over the capacity reserved
   for detailed routing, where the goal is none. Detailed routing closed them with no violation.
 - In the compact base the restart takes 15 of the distributor region's 20 OR2 spares, more than half,

@@ -229,6 +229,64 @@ LVS traced 123,132 nets with no open or short, DRC found 0 violations, the mutan
 30 and 19 of 20, and coverage read 98.6% and 97.7%. Every goal passed, hold at FF with 1.7 ps to spare.
 The project's layout, scan and reset checks passed.
 
+Full-size restart revision
+--------------------------
+
+``make signoff-restart SIGNOFF_FLAGS=--record`` ran alone on the machine, on the same build, with
+sign-off version 1.6d. The equivalence step was already proved on this build and did not run again.
+The sign-off run took 2 hours 45 minutes, of which the planted faults took the last 77 minutes::
+
+   SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5.1 (31edc45)
+     - Release 1.6 (cf89c20)
+   * - Setup at SS (ps)
+     - +15.5
+     - +36.6 (TT +232.9, FF +279.6, shift at SS +564.0)
+   * - Hold at FF (ps)
+     - +12.7
+     - +14.1 (TT +22.7, SS +41.3)
+   * - Power at TT (mW)
+     - 245.30
+     - 245.20 (clock network 9.82, registers 28.18, logic 53.29, register files 153.92)
+   * - Static IR drop, VDD and VSS
+     - 1.48% and 1.56%
+     - 1.48% (10.3 mV) and 1.56% (10.9 mV)
+   * - Port skew of ``clk`` at SS (ps)
+     - 16.2
+     - 27.1
+   * - Cells synthesized from the patched RTL, cells placed
+     - 113,703, 122,128
+     - 113,532, 122,471
+   * - Rerouted nets, sign-off's count and the ECO's
+     - 223 and 199
+     - 197 and 188
+   * - Wire length (um)
+     - 1,147,230
+     - 1,110,674
+
+The worst setup path is the base's, in the calendar::
+
+    setup/func/SS  0.036557 ns (at least 0), u_slot_calendar.reserve[2][2]$_SDFFE_PP0P_/QN to u_slot_calendar.sooner[8]$_DFF_P_/D
+
+The frozen check found no change of ports, pins, pin order, outline, clock tree or the base's layers,
+and the goals of 0 cells added, moved, resized and removed held. LVS traced 123,377 nets with no open
+or short, DRC found 0 violations in the windows it drew, the equivalence check proved all 18,340
+registers' next states against the synthesized netlist, and the RTL check rested 5,894 of 57,372
+compare points on random simulation with no difference. The testbench passed 16 of 16 runs, with the
+first lane word after a restart at 17 cycles against the goal of 18. The mutants draw caught 30 of 30
+and 19 of 20 (94 survives), coverage read 98.6% of lines and 97.7% of branches, and all three planted
+faults were caught, two by the ``registers`` run and one by the chained restart runs. The project's
+layout, scan and reset checks passed, with 16 chains of 1,147 flops.
+
+``make handoff-restart`` then wrote the revision's views and read each one back, and
+``make test-check-views`` failed on every planted fault. The restart revision's view figures differ
+from the base's only in ``reg_clk`` insertion, by 0.1 ps.
+
 Continuous integration
 ----------------------
 
@@ -239,10 +297,9 @@ commits change documents only.
 What was not run
 ----------------
 
-The whole sign-off runs of both restart revisions were not made in release 1.6, for want of time in
-the session. Each takes about two hours, and one whole run at a time is the rule. Their ECOs,
-``make restart-equivalence`` of both outlines, ``make restart-bench``, ``make restart-decode-proof`` and
-``make restart-trace-compare`` passed on this build. ``make handoff-base`` of both outlines wrote and
-read back the bases' views (every read-back check passed), and the integration document takes its
-view figures from them. The restart revisions' views and ``make test-check-views`` were not run, and
-no configuration was judged under the release bars.
+The compact restart revision's whole sign-off run had not ended when this record was written. Its
+ECO, ``make restart-equivalence OUTLINE=compact``, ``make restart-bench``, ``make
+restart-decode-proof`` and ``make restart-trace-compare`` passed on this build. ``make handoff-base``
+of both outlines and ``make handoff-restart`` of the full size wrote and read back their views (every
+read-back check passed), and the integration document takes its view figures from them. The compact
+restart revision's views were not written, and no configuration was judged under the release bars.

@@ -4,9 +4,9 @@ Runs
 One row for each run of the layout flow or sign-off that decided something. Slack is at the slow corner
 (setup) and the worse of both corners (hold), in ps; TNS in ps; overflow in tracks of global routing;
 DRC in router violations; area is standard-cell area from synthesis unless the row says otherwise.
-``signoff.csv`` holds the figures that sign-off recorded (written by ``signoff run ... --record``, here
-with ``--only`` on the checks behind them, on release 1.3's layouts at 687fec5), which its record check
-compares later runs with.
+``signoff.csv`` holds the figures that sign-off recorded (written by ``signoff run ... --record``), which
+its record check compares later runs with. Each configuration's rows are those of its last whole run
+with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -541,4 +541,15 @@ compares later runs with.
      - 2
      - 0
      - 113,419 synthesized, 121,664 placed (8,245 added, 1,789 hold buffers); 245.26 mW; port skew 7.1 ps
+     - ``2026-12-24-release-1.6-signoff.rst``
+   * - Release 1.6, full-size restart, whole sign-off with ``--record``
+     - 45be062 with ``eco/restart-rtl.patch``, cf89c20 (testbench cf89c20)
+     - sign-off, SIGNOFF PASS (30 passed)
+     - +36.6
+     - 0
+     - +14.1
+     - 0 (base)
+     - 0
+     - ECO 0 added, moved, resized or removed, 110 spares (13 repeaters); 197 nets rerouted; 245.20 mW;
+       port skew 27.1 ps; 2 h 45 min
      - ``2026-12-24-release-1.6-signoff.rst``

@@ -52,16 +52,16 @@ oberalp_tx_restart,bench_coded_gbps,318.78
 oberalp_tx_restart,bench_first_symbol_cycles,14
 oberalp_tx_restart,bench_first_symbol_worst_cycles,29
 oberalp_tx_restart,bench_restart_first_word_cycles,17
-oberalp_tx_restart,cell_area_um2,19595.9
+oberalp_tx_restart,cell_area_um2,19584.1
 oberalp_tx_restart,core_area_um2,44360.6
 oberalp_tx_restart,die_area_um2,46200.4
-oberalp_tx_restart,excepted_endpoints,4163
+oberalp_tx_restart,excepted_endpoints,4175
 oberalp_tx_restart,exceptions,20
-oberalp_tx_restart,hold_slack_ns,0.012652
+oberalp_tx_restart,hold_slack_ns,0.014119
 oberalp_tx_restart,max_delays_ns,13.9556
 oberalp_tx_restart,period_ns,0.8888
-oberalp_tx_restart,power_mw,245.304
-oberalp_tx_restart,setup_slack_ns,0.015487
-oberalp_tx_restart,synth_cells,113703
-oberalp_tx_restart,timed_endpoints,94666
-oberalp_tx_restart,wire_length_um,1.14723e+06
+oberalp_tx_restart,power_mw,245.204
+oberalp_tx_restart,setup_slack_ns,0.036557
+oberalp_tx_restart,synth_cells,113532
+oberalp_tx_restart,timed_endpoints,94696
+oberalp_tx_restart,wire_length_um,1.11067e+06

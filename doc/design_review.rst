@@ -414,8 +414,9 @@ The compact outline's floorplan (specification, Floorplan, Compact outline) was 
 reader who had only the specification with the plan and ran nothing. The first plan kept the full
 size's four columns of context macros, parted at the core's middle by a 4 um crossing; rows C1 to C11
 are its findings. Trial layouts then changed the plan to one column a bank (``runs/2026-12-22-compact-floorplan.rst``),
-and rows D1 to D11 are the findings on that version. Each row gives the test or run that settles it on
-the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
+and rows D1 to D11 are the findings on that version. Each row gives the test or run that settles it,
+on the compact layout of ``runs/2026-12-22-compact-signoff.rst`` unless the row names a later
+release.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +525,7 @@ the compact layout of ``runs/2026-12-22-compact-signoff.rst``.
      - 1,107 register-file write inputs need hold, 1,100 to 3,300 buffers against 3,000
      - minor
      - None
-     - Layout check: 2,048 hold buffers, 7,925 cells added
+     - Layout check of release 1.6: 1,789 hold buffers, 8,245 cells added
    * - D7
      - The east branch of the tree crosses the banks and may run late, and several register-file clock
        pins may share a leaf

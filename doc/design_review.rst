@@ -552,4 +552,5 @@ release.
      - A base closed at zero overflow leaves the metal-only restart little room
      - minor
      - None
-     - Compact restart: 212 nets rerouted, no cell added, 0 DRC violations, setup +21.7 ps at SS
+     - Compact restart of release 1.6: 214 nets rerouted by sign-off's count, no cell added, 0 DRC
+       violations, setup +39.1 ps at SS

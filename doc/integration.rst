@@ -24,12 +24,10 @@ This document describes release 1.6 (commit cf89c20). All four configurations, t
 restart ``oberalp_tx_compact_restart``, were laid out from synthesis on that commit. The bases are
 each judged by one whole sign-off run with ``--record``, which writes the run's figures to
 ``runs/signoff.csv`` and compares none (``runs/2026-12-24-release-1.6-signoff.rst``). The restart
-revisions were made by their ECOs on these bases and proved equal to their RTL. The full-size restart
-revision is signed off by its own whole run, and the compact restart revision's run is still to come.
-The views of both bases and of the full-size restart revision were written and read back by ``make
-handoff-base`` and ``make handoff-restart`` on this build, and the view figures below are the bases'.
-The compact restart revision's views of release 1.6 are not yet written. A chip takes the base, or
-the restart revision where it needs the per-port restart, once that revision is signed off.
+revisions were made by their ECOs on these bases, proved equal to their RTL and signed off by their
+own whole runs. The views of all four were written and read back by ``make handoff-base`` and ``make
+handoff-restart`` on this build, and the view figures below are the bases'. A chip takes the base, or
+the restart revision where it needs the per-port restart.
 
 .. list-table:: Status of the full-size revisions, release 1.6
    :header-rows: 1
@@ -144,8 +142,8 @@ sources a file, calls a procedure, names a misspelt port and a missing reference
 without its ``clk`` pin, a timing view without the cell ``oberalp_tx``, a GDS without that top cell,
 and a fast view with the slow view's delays. In release 1.5's ``make handoff`` every view of the four
 configurations was read back and the check failed on every planted fault. In release 1.6 the views of
-both bases and of the full-size restart revision were read back and passed, and the check failed on
-every planted fault again.
+all four configurations were read back and passed, and the check failed on every planted fault
+again.
 
 Pins
 ----
@@ -470,9 +468,11 @@ outline's abstract and Liberty.
      - release 1.6 run, sign-off with ``--record`` on the layout of cf89c20
      - Nothing at sign-off
    * - Compact restart
-     - None yet in release 1.6. The ECO added, moved, resized and removed no cell
-     - ECO of the cf89c20 compact base
-     - The whole sign-off run, and the views
+     - ``SIGNOFF PASS oberalp_tx_compact_restart: 30 passed; not applicable: antenna, rebuilt,
+       levels, record``, and the project's layout, scan and reset checks pass. The ECO added, moved,
+       resized and removed no cell
+     - release 1.6 run, sign-off with ``--record`` on the ECO of the cf89c20 compact base
+     - Nothing at sign-off
 
 What differs from the full size is given below. The rules, budgets and views described above hold for
 both outlines, and the figures above are the full size's.
@@ -539,7 +539,8 @@ A chip that balances its clock to the block takes the compact outline's own inse
      - the same
 
 All view figures are at the smallest input slew. The compact restart revision's views of release 1.6
-are not yet written. The compact base's sign-off run of release 1.6 read a static IR drop of 1.43% on
+differ from the compact base's only in the slow view's clock paths, by at most 0.3 ps (``clk`` 188.5
+to 215.5 ps, ``reg_clk`` 40.4 to 47.6 ps). The compact base's sign-off run of release 1.6 read a static IR drop of 1.43% on
 VDD and 1.62% on VSS.
 
 Estimates

@@ -36,7 +36,7 @@ restart revision is the same metal-only ECO on the compact base.
    * - ``oberalp_tx_compact_restart``
      - restart
      - compact
-     - laid out in release 1.6 by its ECO, whole sign-off run still to come
+     - signed off, release 1.6
 
 Release status
 --------------
@@ -56,19 +56,17 @@ All four configurations were laid out from synthesis on cf89c20, the compact out
 than before so that it starts within its range. The full-size and compact bases are each judged by
 one whole sign-off run with ``--record``, one run at a time, on the testbench of cf89c20
 (``runs/2026-12-24-release-1.6-signoff.rst``). The restart revisions were made by their ECOs on these
-bases (0 cells added, moved, resized or removed, the restart logic on spares), and the full-size
-restart revision is judged by its own whole run in the same way::
+bases (0 cells added, moved, resized or removed, the restart logic on spares), and each is judged
+by its own whole run in the same way::
 
     SIGNOFF PASS oberalp_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS oberalp_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS oberalp_tx_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS oberalp_tx_compact_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The project's floorplan, layout, scan and reset checks pass on all three. The compact restart
-revision's equivalence step, the restart register's proof and its testbench runs pass, and its whole
-sign-off run, which takes close to three hours, is still to come. Its last verdict, of release 1.5.1,
-judged the RTL before this mend and does not carry over. ``make handoff-base`` and ``make
-handoff-restart`` wrote and read back the views of both bases and of the full-size restart revision
-on this build, and ``make test-check-views`` failed on every planted fault.
+The project's floorplan, layout, scan and reset checks pass on all four, and so do the restart
+revisions' equivalence steps. ``make handoff-base`` and ``make handoff-restart`` wrote and read back
+the views of all four on this build, and ``make test-check-views`` failed on every planted fault.
 
 Each run renewed its configuration's rows of ``runs/signoff.csv`` (``--record``), so sign-off's
 ``record`` bar was not applied. ``RELEASES.rst`` lists every release and freeze with its commit and
@@ -79,9 +77,7 @@ Targets and results
 -------------------
 
 Every figure of the bases comes from the release 1.6 sign-off run of its configuration, or from the
-project's check that its row names, on the build of cf89c20, and so do the full-size restart
-revision's. The compact restart revision's figures come from its ECO log and the project's own steps
-on the same build.
+project's check that its row names, on the build of cf89c20, and so do the restart revisions'.
 
 There is one level, so flat timing across a hierarchy does not apply. The register files have typical
 timing views only, so every figure that rests on them (setup, hold, power and IR drop) is an estimate
@@ -355,22 +351,50 @@ input.
      - Run
    * - Whole sign-off run
      - SIGNOFF PASS
-     - not yet run in release 1.6
+     - ``SIGNOFF PASS oberalp_tx_compact_restart: 30 passed``
      - sign-off
-   * - Cells added, moved, resized and removed by the ECO
-     - 0 each
-     - 0 each. 122 spares rewired (11 of them as repeaters), 4 base cells disconnected and tied, 201
-       nets rerouted by the ECO's count
-     - ECO log
-   * - Setup at SS and hold at FF on the ECO's routes
+   * - Cells added, moved, resized and removed by the ECO; ports, pins, outline, clock tree and the
+       base's layers
+     - 0 each; no change
+     - 0 each, no change. 122 spares rewired (11 of them as repeaters), 4 base cells disconnected and
+       tied; 214 nets rerouted by sign-off's count, 201 by the ECO's
+     - sign-off (``frozen``, goals), ECO log
+   * - Setup at SS, TT and FF, and shift setup at SS
      - no negative slack
-     - +21.6 ps and +12.1 ps by the ECO's own timing, which reads the base at +21.6 and +12.0.
-       Estimate
-     - ECO log
+     - Func +39.1 ps at SS, +207.5 at TT, +267.7 at FF. Shift +549.1 at SS. Estimate
+     - sign-off
+   * - Hold
+     - no negative slack
+     - +11.6 ps at FF, +18.6 at TT, +34.6 at SS. Estimate
+     - sign-off
+   * - Power at the sustained workload, TT; static IR drop per rail
+     - none for this revision; at most 3%
+     - 245.27 mW; 1.43% and 1.62%. Estimate
+     - sign-off
+   * - First lane word after a restart; planted faults of the restart
+     - goal at most 18 cycles; each caught
+     - 17 cycles; 3 of 3
+     - sign-off
+   * - Port skew of ``clk`` at SS
+     - at most 44.4 ps
+     - 6.7 ps
+     - sign-off
+   * - DRC, LVS
+     - clean
+     - 0 violations, LVS passed (123,244 nets)
+     - sign-off
+   * - Coverage, lines and branches, and mutants caught, all and control
+     - 90%, 85% and 70%
+     - 98.6% and 97.7%, 30 of 30 and 19 of 20
+     - sign-off
    * - Equivalence with the patched RTL
      - proved
      - proved by the equivalence step
      - ``make restart-equivalence OUTLINE=compact``
+   * - Scan chains, layout, shift and reset checks
+     - pass
+     - pass
+     - layout, scan and reset checks
 
 Closed
 ------
@@ -396,21 +420,16 @@ The following are closed:
   decode
 - the project's floorplan, layout, scan-shift and reset checks on every layout, each seen to fail on
   planted faults
-- the integration notes, and the hand-off views of both bases and the full-size restart revision of
-  release 1.6, written and read back
-- release 1.6: all four configurations laid out again from synthesis, and the full-size and compact
-  bases and the full-size restart revision each signed off by a whole run, with the project's checks
-  passing on all three
+- the integration notes, and the hand-off views of all four configurations of release 1.6, written
+  and read back
+- release 1.6: all four configurations laid out again from synthesis and each signed off by a whole
+  run, with the project's checks passing on all four
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Open
 ----
 
-- The whole sign-off run of the compact restart revision in release 1.6. Its ECO, equivalence step,
-  testbench runs, the restart register's proof and the lane-trace comparison pass on the build of
-  cf89c20, and its verdict of release 1.5.1 judged the RTL before the waited-frame mend. Its views
-  of release 1.6 are not written.
 - The compact outline's global routes end with two gcell edges one track over the capacity reserved
   for detailed routing, where the goal is none. Detailed routing closed them with no violation.
 - In the compact base the restart takes 15 of the distributor region's 20 OR2 spares, more than half,

@@ -1033,8 +1033,8 @@ pass at 9f6bc4f.
 The whole sign-off runs of release 1.5.1 drew the same for the full-size restart revision (testbench
 of 63ca758) and for the compact base (testbench of f0700fc, with the cases of e45f40e to b8bacca):
 30 of 30 and 19 of 20, with 94 surviving. Lines were covered at 98.6% and branches at 97.7% in both.
-The whole sign-off runs of release 1.6 (testbench of cf89c20) drew the same for both bases and the
-full-size restart revision, with the same coverage; in the restart revision lines were covered at
+The whole sign-off runs of release 1.6 (testbench of cf89c20) drew the same for all four
+configurations, with the same coverage; in the restart revision lines were covered at
 98.6% (1,126 of 1,142) and branches at 97.7% (473 of 484).
 
 Mutant 104 (``slot_calendar.sv``: port 2's in-window flag cleared to 1 instead of 0 while the port is

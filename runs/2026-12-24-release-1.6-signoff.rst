@@ -287,6 +287,52 @@ layout, scan and reset checks passed, with 16 chains of 1,147 flops.
 ``make test-check-views`` failed on every planted fault. The restart revision's view figures differ
 from the base's only in ``reg_clk`` insertion, by 0.1 ps.
 
+Compact restart revision
+------------------------
+
+``make signoff-restart OUTLINE=compact SIGNOFF_FLAGS=--record`` then ran alone in the same way. The
+sign-off run took 2 hours 31 minutes, the planted faults again last::
+
+   SIGNOFF PASS oberalp_tx_compact_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5.1 (31edc45, 587 rows)
+     - Release 1.6 (cf89c20, 586 rows)
+   * - Setup at SS (ps)
+     - +42.2
+     - +39.1 (TT +207.5, FF +267.7, shift at SS +549.1)
+   * - Hold at FF (ps)
+     - +12.4
+     - +11.6 (TT +18.6, SS +34.6)
+   * - Power at TT (mW)
+     - 245.77
+     - 245.27 (clock network 9.39, registers 27.94, logic 54.05, register files 153.89)
+   * - Static IR drop, VDD and VSS
+     - 1.44% and 1.63%
+     - 1.43% (10.0 mV) and 1.62% (11.4 mV)
+   * - Port skew of ``clk`` at SS (ps)
+     - 11.6
+     - 6.7
+   * - Rerouted nets, sign-off's count and the ECO's
+     - 190 and 184
+     - 214 and 201
+   * - Wire length (um)
+     -
+     - 1,077,147
+
+The worst setup path::
+
+    setup/func/SS  0.039054 ns (at least 0), u_slot_calendar.reserve[3][0]$_SDFFE_PP0P_/QN to u_slot_calendar.sooner[3]$_DFF_P_/D
+
+The frozen check found no change, and the goals of 0 cells added, moved, resized and removed held.
+LVS traced 123,244 nets with no open or short, DRC found 0 violations in the windows it drew, the
+testbench passed 16 of 16 runs with the first lane word after a restart at 17 cycles, the mutants
+draw caught 30 of 30 and 19 of 20, coverage read 98.6% of lines and 97.7% of branches, and all
+three planted faults were caught. The project's layout, scan and reset checks passed.
+
 Continuous integration
 ----------------------
 
@@ -297,9 +343,6 @@ commits change documents only.
 What was not run
 ----------------
 
-The compact restart revision's whole sign-off run had not ended when this record was written. Its
-ECO, ``make restart-equivalence OUTLINE=compact``, ``make restart-bench``, ``make
-restart-decode-proof`` and ``make restart-trace-compare`` passed on this build. ``make handoff-base``
-of both outlines and ``make handoff-restart`` of the full size wrote and read back their views (every
-read-back check passed), and the integration document takes its view figures from them. The compact
-restart revision's views were not written, and no configuration was judged under the release bars.
+``make handoff-base`` and ``make handoff-restart`` of both outlines wrote and read back the views of
+all four configurations (every read-back check passed), and the integration document takes its view
+figures from them. No configuration was judged under the release bars.

@@ -553,3 +553,14 @@ with ``--record``.
      - ECO 0 added, moved, resized or removed, 110 spares (13 repeaters); 197 nets rerouted; 245.20 mW;
        port skew 27.1 ps; 2 h 45 min
      - ``2026-12-24-release-1.6-signoff.rst``
+   * - Release 1.6, compact restart, whole sign-off with ``--record``
+     - 45be062 with ``eco/restart-rtl.patch``, cf89c20 (testbench cf89c20)
+     - sign-off, SIGNOFF PASS (30 passed)
+     - +39.1
+     - 0
+     - +11.6
+     - 2 (base)
+     - 0
+     - ECO 0 added, moved, resized or removed, 122 spares (11 repeaters); 214 nets rerouted; 245.27 mW;
+       port skew 6.7 ps; 2 hours 31 minutes
+     - ``2026-12-24-release-1.6-signoff.rst``

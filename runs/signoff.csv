@@ -35,19 +35,19 @@ oberalp_tx_compact_restart,bench_coded_gbps,318.78
 oberalp_tx_compact_restart,bench_first_symbol_cycles,14
 oberalp_tx_compact_restart,bench_first_symbol_worst_cycles,29
 oberalp_tx_compact_restart,bench_restart_first_word_cycles,17
-oberalp_tx_compact_restart,cell_area_um2,19621.6
-oberalp_tx_compact_restart,core_area_um2,36023.1
-oberalp_tx_compact_restart,die_area_um2,37682.9
-oberalp_tx_compact_restart,excepted_endpoints,4163
+oberalp_tx_compact_restart,cell_area_um2,19477
+oberalp_tx_compact_restart,core_area_um2,35893.5
+oberalp_tx_compact_restart,die_area_um2,37550.4
+oberalp_tx_compact_restart,excepted_endpoints,4173
 oberalp_tx_compact_restart,exceptions,20
-oberalp_tx_compact_restart,hold_slack_ns,0.01244
+oberalp_tx_compact_restart,hold_slack_ns,0.011635
 oberalp_tx_compact_restart,max_delays_ns,13.9556
 oberalp_tx_compact_restart,period_ns,0.8888
-oberalp_tx_compact_restart,power_mw,245.774
-oberalp_tx_compact_restart,setup_slack_ns,0.042232
-oberalp_tx_compact_restart,synth_cells,113703
-oberalp_tx_compact_restart,timed_endpoints,94666
-oberalp_tx_compact_restart,wire_length_um,1.09594e+06
+oberalp_tx_compact_restart,power_mw,245.268
+oberalp_tx_compact_restart,setup_slack_ns,0.039054
+oberalp_tx_compact_restart,synth_cells,113532
+oberalp_tx_compact_restart,timed_endpoints,94695
+oberalp_tx_compact_restart,wire_length_um,1.07715e+06
 oberalp_tx_restart,bench_coded_gbps,318.78
 oberalp_tx_restart,bench_first_symbol_cycles,14
 oberalp_tx_restart,bench_first_symbol_worst_cycles,29
